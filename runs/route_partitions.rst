@@ -97,9 +97,9 @@ wide along the pin side of each memory, beyond its halo, moved the bank's
 hot spot to the middle of the pipelines (21 edges at first, 8 after
 repair), where the partition has only M3 and M5 running north and south.
 The detailed router found every one of those edges free. The global router
-keeps 15% of M3 and M5 (M7 at the top) for the detailed router in place of
-the platform's 25%, and both partitions then routed globally with no
-overflow.
+keeps 15% of M3 to M7 for the detailed router in place of the platform's
+25% (``flow/scripts/fastroute.tcl``), M2 keeps 25% for the cells' pin
+access, and both partitions then routed globally with no overflow.
 
 6. Results
 ==========
@@ -116,8 +116,13 @@ route-2   csc_miss    +13.6    +4.9      1       0          68%
 route-3   csc_bank    +38.2    +7.4      0       0          64%   tree, memory buffers, blockage,
                                                                   vertical reserve
 route-3   csc_miss    +12.7    +5.9      0       0          70%
+route-4   csc_bank    +23.0    +7.1      0       0          64%   port buffers, scan enable tree,
+                                                                  new bank RTL
+route-4   csc_miss    +9.0     +6.4      0       0          71%
 ========  ==========  =======  ========  ======  =========  ====  ===================================
 
-The last pass with port buffers and the scan enable tree is ``route-4``,
-with its figures in ``runs.csv`` and its sign-off in the level's sign-off
-record.
+The sign-off of the bank on ``route-4`` is in its own record. The hold
+buffers of ``route-4`` number 1,973 in the bank and 4,057 in the miss
+partition, most of them on scan hops, and the miss partition's utilization
+rose from 62% to 71% with them. A chain stitched in the order of the tree's
+leaves would need fewer.

@@ -4,10 +4,9 @@ Top tree and routing
 
 The top was taken from placement to GDS on the partitions' routed views:
 their LEF and one Liberty file for each corner, each written in a session
-of its own from an SDC without driving cells. Runs ``top-2`` to ``top-6``
+of its own from an SDC without driving cells. Runs ``top-2`` to ``top-9``
 of ``runs.csv`` are the passes below, each from the floorplan on eight
-threads. A pass took 6 to 10 minutes, and 14 where both partitions were
-rebuilt first.
+threads.
 
 1. Global routing at a placement density of 0.65
 ================================================
@@ -74,27 +73,53 @@ every output pin whose driver stands more than 10 um away
 
 The top's tree drives the partitions' clock pins early enough that their
 own trees, whose insertion delay their models give, end near the top's
-registers. At the slow corner the top's registers sit at 540 to 565 ps, the
-partitions' clock pins at 230 to 276 ps, and the models give 272 to 319 ps
-of insertion inside. The tree is therefore deep (11 levels) and long, and
-the partitions' registers sit within a few tens of picoseconds of the top's,
-not exactly on them. A model written with the partition's SDC derates
-carries them into the top again, which makes the insertion read about 5%
-late. Flat timing across the levels measures the real offset.
+registers. On the final layout at the slow corner, with extracted wires,
+the top's registers sit at 491 to 518 ps, the partitions' clock pins at 222
+to 246 ps, and the bank's model gives 264 to 310 ps of late insertion
+inside (the bank's own sign-off measured a mean of 244 ps). The partitions'
+registers therefore sit about 10 to 30 ps ahead of the top's. The tree is
+deep (11 levels) and long. A model written with the partition's SDC
+derates carries them into the top again, which makes the insertion read
+about 5% late and is why the top balances to the late figure. Flat timing
+across the levels measures the real offset.
 
-5. Results
+5. Scan enable at the top
+=========================
+
+With the partitions' own scan enable trees mended, the top's still broke
+the slew limit once extracted: 22 pins at up to 360 ps behind an INVx1 that
+drove eleven inverters. The tree had been repaired after the clock tree,
+but hold repair then shrank its cells to make room, since no slew of a
+constant net held it back. The tree is now repaired after hold repair and
+its 1,210 cells are held by dont_touch, and the extracted top met the limit.
+
+6. Results
 ==========
 
 The table gives the flow's own figures of each pass, with extracted
 parasitics at both corners. Overflow is the total over the adjusted
 capacity at the end of global routing.
 
-=======  ========  ==========  =======  =======  ========  =====  ==========================
+=======  ========  ==========  =======  =======  ========  =====  ==============================
 Run      Density   Band (um)   WNS ps   Hold ps  Overflow  DRC    Change
-=======  ========  ==========  =======  =======  ========  =====  ==========================
-top-2    0.65      58          no route                           as placed
+=======  ========  ==========  =======  =======  ========  =====  ==============================
+top-2    0.65      58          no route          39,484           as placed
 top-3    0.45      83          no route          11,163           density
 top-4    0.45      83          +87.5    +0.8     56        836    crosstalk cure off
-top-5    0.45      83          +62.0    +10.2    35        0      notch pins, M8 and M9
+top-5    0.45      83          +62.0    +10.2    33        0      notch pins, M8 and M9
 top-6    0.45      83          +73.5    +10.9    32        0      partition output buffers
-=======  ========  ==========  =======  =======  ========  =====  ==========================
+top-7    0.45      83          +23.3    +7.8     8         0      reserve on M4 and M6, new RTL
+top-8    0.45      83          +86.3    +9.0     22        0      partition scan enable trees
+top-9    0.45      83          +56.0    +8.7     12        0      top scan enable tree held
+=======  ========  ==========  =======  =======  ========  =====  ==============================
+
+The overflow of the last pass, 12 tracks on 12 gcell edges, stays in the
+band's lower rows at the corner of ``u_bank2`` (x 157 to 163 um, y 180 to
+205 um) and at the foot of the band above the miss partition. Every edge
+is one or two tracks over the adjusted capacity on gcells of 0.57 um, and
+the detailed router routed them with no violation. It is an open point of
+the floorplan: the hub's lanes to the south-east banks all pass that
+corner, and a wider gap or a lane order that spreads them would clear it.
+The run times were 4 minutes for a top alone from the placed database,
+9 to 10 from its floorplan with both partitions' views, and 14 to 24 where
+the partitions were rebuilt first.

@@ -18,5 +18,13 @@ route-3,csc_miss,GDS,49457,13067,9298,7.3,0.013,0,0.006,0,0,smaller tree leaves;
 top-2,csc_top,global route,,,,,,,,39484,,density 0.65; band 58 um; 22275 crosstalk buffers; GRT-0232
 top-3,csc_top,global route,,,,,,,,11163,,density 0.45; band 83 um; crosstalk buffers still on
 top-4,csc_top,GDS,,,74300,,0.087,0,0.001,56,836,crosstalk cure off; 800 notch-pin and 36 M8/M9 violations
-top-5,csc_top,GDS,,,74411,,0.062,0,0.010,35,0,notch pins 0.1 um inside; M8/M9 straps 1.0 um apart; partition outputs over the slew limit
+top-5,csc_top,GDS,,,74411,,0.062,0,0.010,33,0,notch pins 0.1 um inside; M8/M9 straps 1.0 um apart; partition outputs over the slew limit
 top-6,csc_top,GDS,,,74337,,0.073,0,0.011,32,0,partition output buffers at the pins
+route-4,csc_bank,GDS,26513,6535,7175,9.8,0.023,0,0.007,0,0,port buffers at the pins; scan_en tree repaired with its case analysis lifted; new bank RTL
+route-4,csc_miss,GDS,49336,13067,9364,8.2,0.009,0,0.006,0,0,port buffers at the pins; scan_en tree repaired with its case analysis lifted
+signoff-1,csc_bank,sign-off,26513,6535,7175,9.8,0.027,0,0.007,,0,route-4; 23 checks pass; bench coverage mutants gatesim fail (signoff/pending)
+top-7,csc_top,GDS,,,74498,,0.023,0,0.008,8,0,15% reserve on M4 and M6; new top RTL
+top-8,csc_top,GDS,84063,18740,74456,2.4,0.086,0,0.009,22,0,on route-4 views; 22 scan_en pins over the slew limit once extracted
+top-9,csc_top,GDS,84224,18740,74405,2.0,0.056,0,0.009,12,0,scan_en tree repaired after hold repair and held by dont_touch
+signoff-1,csc_miss,sign-off,49336,13067,9364,8.2,0.011,0,0.006,,0,route-4; 22 checks pass; coverage mutants gatesim structure fail (signoff/pending)
+signoff-1,csc_top,sign-off,84224,18740,74405,2.0,,,,12,0,top-9; slack clocks electrical routing lvs pass; structure crossings coverage gatesim fail (signoff/pending); drc still running

@@ -97,7 +97,7 @@ load_ff   = 5.0
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
-# The bank's only writable register, BANK_ERR_INJECT, is three bits wide; the
+# The bank's only writable register, BANK_ERR_INJECT, is three bits wide. The
 # rest of the shared 32-bit configuration bus is not read in the bank.
 [[allow]]
 what   = "unread_input"

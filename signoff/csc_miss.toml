@@ -95,6 +95,23 @@ driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+# The miss engine's configuration registers are counters that a write does
+# not change, so the write strobe and data are not read.
+[[allow]]
+what   = "unread_input"
+names  = [
+          "cfg_write", "cfg_wdata[0]", "cfg_wdata[1]", "cfg_wdata[2]", "cfg_wdata[3]", "cfg_wdata[4]",
+          "cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]",
+          "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]",
+          "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]",
+          "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]",
+          "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]",
+]
+reason = "every MISS_* register is read-only: a configuration write is answered with the unchanged value, so cfg_write and cfg_wdata are not stored"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

@@ -188,27 +188,50 @@ global_connect
 puts "Port buffers put back: $port_buffers"
 
 # ----------------------------------------------------------------------------
+# Setup and hold repair
+# ----------------------------------------------------------------------------
+repair_timing_helper
+
+# ----------------------------------------------------------------------------
 # Scan enable tree
 # ----------------------------------------------------------------------------
 # The functional SDC holds scan_en at 0, and the repairs and even the wire
 # estimates leave a constant net alone, but it switches in shift mode:
 # sign-off found up to 104 scan inputs at 0.41 to 0.43 ns against the
-# 0.32 ns limit. Its tree is estimated and repaired with the case analysis
-# lifted. No later repair sees it again, so the repair keeps 35% of the
-# slew limit for the routed wires.
+# 0.32 ns limit. Hold repair also shrinks the tree's cells to make room,
+# since no slew of a constant net holds it back. After the other repairs
+# the tree is estimated and repaired with the case analysis lifted, keeping
+# 35% of the slew limit for the routed wires, and its cells are then held
+# by dont_touch.
 set scan_enable [get_ports -quiet scan_en]
 if {[llength $scan_enable]} {
   unset_case_analysis $scan_enable
   estimate_parasitics -placement
   repair_design -slew_margin 35 -cap_margin 20
   set_case_analysis 0 $scan_enable
-  estimate_parasitics -placement
-}
 
-# ----------------------------------------------------------------------------
-# Setup and hold repair
-# ----------------------------------------------------------------------------
-repair_timing_helper
+  set tree {}
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_buffer_cell [[$inst getMaster] getName]] && [$inst getName] ni $tree} {
+        lappend tree [$inst getName]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  foreach name $tree {
+    set_dont_touch [sta::db_inst_to_sta [$block findInst $name]]
+  }
+  puts "Scan enable tree: [llength $tree] cells held"
+}
 
 detailed_placement
 check_placement -verbose

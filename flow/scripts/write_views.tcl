@@ -8,7 +8,12 @@ set corner [dict get {WC slow BC fast TC typ} $::env(CORNER)]
 
 # One corner a session: with several loaded, every model gets the slow
 # corner's clock-to-output, which hides hold at the top.
+# The partitions' views enter the flow's libraries at the slow corner; at
+# the top the other corners take the partitions' own view of that corner.
 foreach lib $::env(LIB_FILES) {
+  if {[regexp {^(.*/views/.*)_slow\.lib$} $lib -> stem]} {
+    set lib ${stem}_$corner.lib
+  }
   read_liberty $lib
 }
 read_db $results/6_final.odb
