@@ -128,11 +128,16 @@ signoff-$(1): build/$(1)/final/$(1).def
 endef
 $(foreach level,$(LEVELS),$(eval $(call flow_signoff,$(level))))
 
-# From a clean checkout: every level is rebuilt to GDS, then judged.
+# From a clean checkout: every level is rebuilt to GDS, then judged by the
+# sign-off runs and the project's own checks. Both run even when the first
+# fails, and the target fails if either did.
 signoff:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)) $(HANDOFF)
 	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory -j1 $(foreach level,$(LEVELS),signoff-$(level))
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j1 $(foreach level,$(LEVELS),signoff-$(level)) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 .PHONY: signoff
 
 # ----------------------------------------------------------------------------
