@@ -162,9 +162,15 @@ V4  The victim of a ``FILL`` is read before an older    serious   Not in the RTL
 V5  A second source's message sits in the skid entry    minor     Fixed in the RTL. The skid message of a lane    return-path directed case
     of a lane whose ``elig_ready`` stays low, and that            stalled for four edges moves to another lane,   (scratch bench); not yet a run
     source is never granted again.                                and stalled lanes are filled last (3.5).        of the project's testbench
+V6  With one ``elig_ready`` bit held low from idle,     serious   Fixed in the specification and the RTL. An      test=output, case stalled_lane
+    the return arbiter puts a message into that                   empty lane register takes a message only when
+    lane's empty register; the message must stay, its             its lane was ready at the last edge, and a
+    source is never granted again, the hub fills and              move targets only such a lane (3.5; *Ports
+    the block stops.                                              and Registers* 4.3, 5.6).
 ==  ==================================================  ========  ==============================================  ==============================
 
 The directed cases of this table, and those of the model-checking counterexamples
 that were run against the RTL, live in scratch benches outside the repository.
 Only the project's testbench runs are kept. V5 has no run of the project's
-testbench yet, which is listed as open.
+testbench yet, which is listed as open. V6 was found by the project's
+testbench itself, whose case stalled_lane failed on the RTL before the fix.

@@ -274,7 +274,12 @@ A message transfers on lane ``i`` at every rising edge of ``clk`` at which
 unchanged until the transfer. ``elig_data`` has no defined value, and may
 change, while ``elig_valid`` is low. The ready bits are independent, and the
 receiver may hold any subset low for any time. ``elig_valid`` is low while
-``rst_n`` is low. Which lane carries a message is not specified.
+``rst_n`` is low. Which lane carries a message is not specified, but the
+block raises ``elig_valid[i]`` for a new message only when ``elig_ready[i]``
+was high at the previous rising edge, or at the edge at which the lane
+transfers its previous message.
+A lane held low is therefore given no message, and a message waits on a lane
+only when its ready bit fell after the message was placed.
 
 4.4 Backing store
 -----------------
@@ -429,11 +434,16 @@ message lost, duplicated or reordered per VOQ.
 5.6 Independent ready bits
 --------------------------
 
-A message placed on an output lane stays on that lane until it transfers.
-The block places no further message from the same source (a sub-bank or the
+A message is placed on an output lane only when the lane's ready bit was
+high at the previous edge (section 4.3), so a lane whose ready bit stays low
+is given no message and traffic continues on the other lanes. A message
+placed on an output lane stays on that lane until it transfers. The block
+places no further message from the same source (a sub-bank or the
 configuration decoder) on any lane while an earlier one from it is still
-waiting. A stalled lane therefore holds back only its own source, and other
-sources continue on the remaining lanes.
+waiting. A lane whose ready bit falls while it holds a message therefore
+holds back only that message's source, and other sources continue on the
+remaining lanes; if the lane stays low, that source's buffers fill and the
+block slows as in section 5.5.
 
 
 6. Resets

@@ -311,12 +311,17 @@ message into a free output lane. Each output lane is a register with one
 skid entry behind it. The arbiter never grants a source while an earlier
 message from that source waits in an output lane. This keeps the messages of
 one source, and so of one VOQ, in order when the ``elig_ready`` bits differ.
+An empty lane register takes a message only when that lane's ``elig_ready``
+was high at the last edge, so a lane that its receiver holds low is given no
+message and holds back no source. A message placed on a lane whose
+``elig_ready`` then falls stays there until it transfers (*Credit State
+Cache: Ports and Registers*, section 4.3), and its source waits with it.
 
 A lane whose register has not sent for four edges in a row (``STALL_EDGES``)
 gives the message in its skid entry to another lane's register as that
 register advances, so a second source never waits behind a stalled lane. The
-target is the lowest lane with an empty skid entry whose register is empty or
-was ready in the last cycle, and stalled lanes take turns. The arbiter fills
+target is the lowest lane with an empty skid entry that was ready in the
+last cycle, and stalled lanes take turns. The arbiter fills
 lanes that stalled at the last edge after all other free lanes. A moved
 message still counts as its source's message in a lane until it transfers.
 Under back-pressure the moves cost 1 to 2 % of the output rate against an

@@ -277,18 +277,28 @@ module csc_bsif_core
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // Assertions judge nothing before the first reset, since a simulation may
+  // start every register at random. The flag drives no logic.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // The engine sends nothing while the store side may still flush, which holds
   // because no miss can occur before the tag clear ends.
-  quiet_check : assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+  quiet_check : assert property (@(posedge clk) disable iff (!checks_on || core_rst_n !== 1'b1)
     !(bsc_valid && store_ack));
 
-  level_check : assert property (@(posedge clk) disable iff (flush !== 1'b0)
+  level_check : assert property (@(posedge clk) disable iff (!checks_on || flush !== 1'b0)
     !(cmd_write && (level == PTR_W'(ASYNC_FIFO_DEPTH))));
 
-  held_check : assert property (@(posedge clk) disable iff (flush !== 1'b0)
+  held_check : assert property (@(posedge clk) disable iff (!checks_on || flush !== 1'b0)
     !(cmd_write && (held == '0)));
 
-  bsf_check : assert property (@(posedge clk) disable iff (flush !== 1'b0)
+  bsf_check : assert property (@(posedge clk) disable iff (!checks_on || flush !== 1'b0)
     bsf_count <= BSF_CNT_W'(BSF_CREDITS));
 
 endmodule

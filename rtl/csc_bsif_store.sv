@@ -345,10 +345,20 @@ module csc_bsif_store
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  fill_check : assert property (@(posedge bs_clk) disable iff (core_seen !== 1'b0)
+  // Assertions judge nothing before the first reset, since a simulation may
+  // start every register at random. The flag drives no logic.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge bs_clk) begin
+    if (!bs_side_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  fill_check : assert property (@(posedge bs_clk) disable iff (!checks_on || core_seen !== 1'b0)
     !(accept && (level == PTR_W'(ASYNC_FIFO_DEPTH))));
 
-  store_credit_check : assert property (@(posedge bs_clk) disable iff (bs_reset !== 1'b0)
+  store_credit_check : assert property (@(posedge bs_clk) disable iff (!checks_on || bs_reset !== 1'b0)
     !(arrive && (granted == FILL_CNT_W'(fill_in_valid))));
 
 endmodule

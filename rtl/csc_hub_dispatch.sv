@@ -259,10 +259,20 @@ module csc_hub_dispatch
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  credit_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Assertions judge nothing before the first reset, since a simulation may
+  // start every register at random. The flag drives no logic.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  credit_check : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     credit_count <= CREDIT_W'(OP_CREDITS));
 
-  queue_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  queue_check : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     !(queue_push && !queue_pop && ((queue_wr - queue_rd) == ORDER_PTR_W'(ORDER_DEPTH))));
 
 endmodule

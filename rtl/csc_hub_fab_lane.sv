@@ -89,7 +89,17 @@ module csc_hub_fab_lane
 
   assign fab_credit = credit_q && port_rst_n;
 
-  owed_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Assertions judge nothing before the first reset, since a simulation may
+  // start every register at random. The flag drives no logic.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  owed_check : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     (owed >= -1) && (owed <= (CREDIT_W + 1)'(FAB_CREDITS)));
 
 endmodule

@@ -68,13 +68,23 @@ module csc_hub_fifo #(
 
   assign head_data = entry[rd_ptr];
 
-  write_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Assertions judge nothing before the first reset, since a simulation may
+  // start every register at random. The flag drives no logic.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  write_check : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     !(push && !write));
 
-  push_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  push_check : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     !(push && !pop && (count == CNT_W'(DEPTH))));
 
-  pop_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pop_check : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     !(pop && (count == '0)));
 
 endmodule

@@ -114,7 +114,17 @@ module csc_hub_ing_lane
     end
   end
 
-  hold_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Assertions judge nothing before the first reset, since a simulation may
+  // start every register at random. The flag drives no logic.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  hold_check : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     !(head_cfg && hold_valid && !hold_taken));
 
 endmodule

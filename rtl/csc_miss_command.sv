@@ -322,8 +322,18 @@ module csc_miss_command
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(evict_reserve && slot_valid == '1));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(clean_victim && reserved == '0));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_fire && write_fire) && !(mark_fire && (read_fire || write_fire)));
+  // Assertions judge nothing before the first reset, since a simulation may
+  // start every register at random. The flag drives no logic.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(evict_reserve && slot_valid == '1));
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(clean_victim && reserved == '0));
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(read_fire && write_fire) && !(mark_fire && (read_fire || write_fire)));
 
 endmodule

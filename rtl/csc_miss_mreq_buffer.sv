@@ -186,11 +186,21 @@ module csc_miss_mreq_buffer
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Assertions judge nothing before the first reset, since a simulation may
+  // start every register at random. The flag drives no logic.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
                    !(in_valid && !head_pop && head_count == (HEAD_PTR_W + 1)'(MREQ_DEPTH)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
                    !(in_evict && !line_pop && line_count == (LINE_PTR_W + 1)'(LINE_DEPTH)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(head_pop && head_count == '0));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(line_pop && line_count == '0));
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(head_pop && head_count == '0));
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(line_pop && line_count == '0));
 
 endmodule

@@ -30,8 +30,18 @@ module csc_miss_msg_credit
       end
     end
 
+  // Assertions judge nothing before the first reset, since a simulation may
+  // start every register at random. The flag drives no logic.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
     // credits are conserved, so the count never passes the lent slots
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count[s] <= TALLY_W'(ENGINE_MSG_SLOTS));
+    assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) count[s] <= TALLY_W'(ENGINE_MSG_SLOTS));
   end
 
 endmodule

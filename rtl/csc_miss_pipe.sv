@@ -855,10 +855,20 @@ module csc_miss_pipe
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(allocate && group_busy == '1));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(park_take && group_park_free == '0));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Assertions judge nothing before the first reset, since a simulation may
+  // start every register at random. The flag drives no logic.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(allocate && group_busy == '1));
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(park_take && group_park_free == '0));
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
                    !(p2_commit && (p2_kind == MREQ_INSTALLED) && !p2_install));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(p2_commit && (p2_kind == MREQ_MISS) && !p2_known));
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(p2_commit && (p2_kind == MREQ_MISS) && !p2_known));
 
 endmodule

@@ -526,8 +526,18 @@ module csc_miss_replay
 
   assign saturated = ((state == REPLAY_PARK_APPLY) || (state == REPLAY_PEND_APPLY)) && apply_saturated;
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Assertions judge nothing before the first reset, since a simulation may
+  // start every register at random. The flag drives no logic.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
                    !(in_valid && !fifo_pop && fifo_count == (FIFO_PTR_W + 1)'(BSF_CREDITS)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(fill_send && fill_credits[replay_subbank] == '0));
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(fill_send && fill_credits[replay_subbank] == '0));
 
 endmodule

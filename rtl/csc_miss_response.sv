@@ -49,6 +49,16 @@ module csc_miss_response
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(msg_valid && !msg_load[msg_bank]));
+  // Assertions judge nothing before the first reset, since a simulation may
+  // start every register at random. The flag drives no logic.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(msg_valid && !msg_load[msg_bank]));
 
 endmodule

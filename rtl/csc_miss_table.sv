@@ -174,8 +174,18 @@ module csc_miss_table
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(allocate && busy[allocate_entry]));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(park_take && !park_free[park_take_word]));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(append && append_group != append_word[ENTRY_W-1:LOCAL_W]));
+  // Assertions judge nothing before the first reset, since a simulation may
+  // start every register at random. The flag drives no logic.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(allocate && busy[allocate_entry]));
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(park_take && !park_free[park_take_word]));
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(append && append_group != append_word[ENTRY_W-1:LOCAL_W]));
 
 endmodule

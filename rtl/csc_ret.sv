@@ -95,7 +95,17 @@ module csc_ret
     .grant   (grant)
   );
 
-  request_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Assertions judge nothing before the first reset, since a simulation may
+  // start every register at random. The flag drives no logic.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  request_check : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     (request & ~source_valid) == '0);
 
   // --------------------------------------------------------------------------
@@ -152,7 +162,11 @@ module csc_ret
     assign blocked[k] = (stall_count[k] == STALL_W'(STALL_EDGES));
   end
 
-  assign room = ~skid_valid;
+  // An empty register takes a message only when its lane was ready at the
+  // last edge, so a lane whose receiver holds elig_ready low is given no
+  // message and holds back no source. A message placed on a lane that then
+  // stalls waits in the register, and a second one in the skid entry.
+  assign room = ~skid_valid & (out_valid | ready_q);
 
   // Giver: the first stuck skid entry from the turn on
   assign stuck      = skid_valid & blocked;
@@ -160,10 +174,10 @@ module csc_ret
   assign giver      = (after_turn != '0) ? (after_turn & (~after_turn + LANES'(1)))
                                          : (stuck & (~stuck + LANES'(1)));
 
-  // Target: the lowest lane with an empty skid entry whose register is empty
-  // or was ready in the last cycle. The move is taken from elig_ready itself
-  // rather than the lanes' advance, which loads every data enable.
-  assign candidate = ~skid_valid & (~out_valid | ready_q);
+  // Target: the lowest lane with an empty skid entry that was ready in the
+  // last cycle. The move is taken from elig_ready itself rather than the
+  // lanes' advance, which loads every data enable.
+  assign candidate = ~skid_valid & ready_q;
   assign target    = (stuck != '0) ? (candidate & (~candidate + LANES'(1))) : '0;
   assign moving    = (target & (~out_valid | elig_ready)) != '0;
 

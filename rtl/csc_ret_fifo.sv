@@ -63,11 +63,21 @@ module csc_ret_fifo
 
   assign head_data = entry[rd_ptr];
 
+  // Assertions judge nothing before the first reset, since a simulation may
+  // start every register at random. The flag drives no logic.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // A bank sends only against a credit
-  overflow_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  overflow_check : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     !(msg_valid && !pop && (count == CNT_W'(MSG_CREDITS))));
 
-  pop_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pop_check : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     !(pop && !head_valid));
 
 endmodule

@@ -98,13 +98,23 @@ module csc_ret_lane
   // here, by the lane that gives it.
   assign keeping = advance ? skid_source : (out_source | skid_source);
 
-  push_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Assertions judge nothing before the first reset, since a simulation may
+  // start every register at random. The flag drives no logic.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  push_check : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     !(push && skid_valid));
 
-  target_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  target_check : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     !(target && (skid_valid || give)));
 
-  give_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  give_check : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     !(give && !skid_valid));
 
 endmodule

@@ -1034,10 +1034,20 @@ module csc_subbank
     end
   end
 
+  // Assertions judge nothing before the first reset, since a simulation may
+  // start every register at random. The flag drives no logic.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // The engine sends FILL only against the fill credit, and LATE only after
   // INSTALLED.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(engine_valid && engine_kind == MRSP_FILL && slot_state != SLOT_EMPTY));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(engine_valid && engine_kind == MRSP_LATE && (slot_state != SLOT_INSTALL || engine_dest != slot_dest)));
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(engine_valid && engine_kind == MRSP_FILL && slot_state != SLOT_EMPTY));
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(engine_valid && engine_kind == MRSP_LATE && (slot_state != SLOT_INSTALL || engine_dest != slot_dest)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

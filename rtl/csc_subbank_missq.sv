@@ -64,7 +64,17 @@ module csc_subbank_missq
     assign entry[i] = value;
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count == (PTR_W+1)'(DEPTH)));
+  // Assertions judge nothing before the first reset, since a simulation may
+  // start every register at random. The flag drives no logic.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(push && !pop && count == (PTR_W+1)'(DEPTH)));
 
   assign head_valid = count != '0;
   assign head_fill  = entry[read_ptr][ITEM_W-1];

@@ -52,8 +52,18 @@ module csc_subbank_opq
     end
   end
 
+  // Assertions judge nothing before the first reset, since a simulation may
+  // start every register at random. The flag drives no logic.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // The hub holds at most OP_CREDITS operations.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count == 3'(DEPTH)));
+  assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(push && !pop && count == 3'(DEPTH)));
 
   assign next_ptr = read_ptr + 1'b1;
   assign head     = entry[read_ptr];
