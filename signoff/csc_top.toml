@@ -98,6 +98,41 @@ modes  = ["func"]
 reason = "scan_en holds every scan mux on its functional input in functional mode, so no scan input is sampled; shift mode times each chain against its clock"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+# A fabric lane carries only GRANT, so its type field (bits 47:45 of each
+# lane) and its bits 28:15 are ignored (interface, section 2.3).
+[[allow]]
+what   = "unread_input"
+names  = [
+          "fab_data[15]", "fab_data[16]", "fab_data[17]", "fab_data[18]", "fab_data[19]", "fab_data[20]",
+          "fab_data[21]", "fab_data[22]", "fab_data[23]", "fab_data[24]", "fab_data[25]", "fab_data[26]",
+          "fab_data[27]", "fab_data[28]", "fab_data[45]", "fab_data[46]", "fab_data[47]", "fab_data[63]",
+          "fab_data[64]", "fab_data[65]", "fab_data[66]", "fab_data[67]", "fab_data[68]", "fab_data[69]",
+          "fab_data[70]", "fab_data[71]", "fab_data[72]", "fab_data[73]", "fab_data[74]", "fab_data[75]",
+          "fab_data[76]", "fab_data[93]", "fab_data[94]", "fab_data[95]", "fab_data[111]", "fab_data[112]",
+          "fab_data[113]", "fab_data[114]", "fab_data[115]", "fab_data[116]", "fab_data[117]", "fab_data[118]",
+          "fab_data[119]", "fab_data[120]", "fab_data[121]", "fab_data[122]", "fab_data[123]", "fab_data[124]",
+          "fab_data[141]", "fab_data[142]", "fab_data[143]", "fab_data[159]", "fab_data[160]", "fab_data[161]",
+          "fab_data[162]", "fab_data[163]", "fab_data[164]", "fab_data[165]", "fab_data[166]", "fab_data[167]",
+          "fab_data[168]", "fab_data[169]", "fab_data[170]", "fab_data[171]", "fab_data[172]", "fab_data[189]",
+          "fab_data[190]", "fab_data[191]",
+]
+reason = "a fabric lane carries only GRANT: the type field and bits 28:15 of each 48-bit lane are ignored by the specification"
+
+# Bits 159:141 of the fill format are zero and not stored (interface,
+# section 4.4).
+[[allow]]
+what   = "unread_input"
+names  = [
+          "bs_fill_data[141]", "bs_fill_data[142]", "bs_fill_data[143]", "bs_fill_data[144]", "bs_fill_data[145]", "bs_fill_data[146]",
+          "bs_fill_data[147]", "bs_fill_data[148]", "bs_fill_data[149]", "bs_fill_data[150]", "bs_fill_data[151]", "bs_fill_data[152]",
+          "bs_fill_data[153]", "bs_fill_data[154]", "bs_fill_data[155]", "bs_fill_data[156]", "bs_fill_data[157]", "bs_fill_data[158]",
+          "bs_fill_data[159]",
+]
+reason = "bits 159:141 of the fill format are zero by the specification and are not stored"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
