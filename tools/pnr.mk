@@ -15,8 +15,10 @@ pnr_objects = $(call pnr_work,$(1))/objects/asap7/$(1)/base
 # The flow's Makefile for one level
 # ----------------------------------------------------------------------------
 # Synthesis is gatesyn's: its netlist and the level's SDC stand in for the
-# flow's Yosys outputs, and -o keeps make from rebuilding them.
-pnr_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# flow's Yosys outputs, and -o keeps make from rebuilding them. The flow's
+# Makefile runs its steps one at a time (-j1): under a parallel make it
+# looks for the floorplan's SDC before the step that writes it has run.
+pnr_make = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
     WORK_HOME=$(call pnr_work,$(1)) \
     OPENROAD_EXE=$(PNR_EXE) \
