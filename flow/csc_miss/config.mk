@@ -31,6 +31,12 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORE_UTILIZATION    = 62
 export CORE_ASPECT_RATIO   = 1.0
 export CORE_MARGIN         = 1.0
+# The outline below was derived by outline.tcl from the netlist of the RTL
+# freeze at the utilization target (doc/plan.rst, 9.4) and is now fixed, so
+# that later RTL is placed in the same floorplan. outline.tcl records the
+# utilization that the netlist reaches in it.
+export DIE_AREA            = 0 0 117.182 118.1
+export CORE_AREA           = 1 1 116.182 117.1
 export MACRO_ROWS_HALO_X   = 2.0
 export MACRO_ROWS_HALO_Y   = 1.0
 export PRE_FLOORPLAN_TCL   = $(DESIGN_HOME)/scripts/outline.tcl

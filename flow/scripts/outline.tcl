@@ -47,10 +47,24 @@ set core_height [expr {max(sqrt($core_area * $aspect), $column)}]
 set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
-set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+# A fixed outline (CORE_AREA and DIE_AREA in the level's settings) stands as
+# it is; the size derived above is then only recorded beside it.
+set derived [format "%.3f x %.3f" $core_width $core_height]
+if {[info exists ::env(CORE_AREA)] && [llength $::env(CORE_AREA)] == 4} {
+  lassign $::env(CORE_AREA) x0 y0 x1 y1
+  set core_width [expr {$x1 - $x0}]
+  set core_height [expr {$y1 - $y0}]
+  set fixed 1
+} else {
+  set die_width [expr {$core_width + 2 * $margin}]
+  set die_height [expr {$core_height + 2 * $margin}]
+  set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
+  set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  set fixed 0
+}
+if {$core_height < $column} {
+  error "outline: the core ($core_height um) is lower than the memory column ($column um)"
+}
 
 # ORFS takes exactly one way to size the floorplan.
 unset ::env(CORE_UTILIZATION)
@@ -68,6 +82,8 @@ puts $record [format "%-22s %.3f" core_width_um $core_width]
 puts $record [format "%-22s %.3f" core_height_um $core_height]
 puts $record [format "%-22s %.3f" column_height_um $column]
 puts $record [format "%-22s %.3f" utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $record [format "%-22s %d" outline_fixed $fixed]
+puts $record [format "%-22s %s" derived_core_um $derived]
 close $record
 
 puts "Outline: core $core_width x $core_height um, cells $cell_area um2, macros $macro_area um2"

@@ -31,7 +31,7 @@ set ::env(CORE_AREA) [list \
 # ----------------------------------------------------------------------------
 set record [open $::env(RESULTS_DIR)/outline.txt w]
 puts $record [format "%-22s %s" level $::env(DESIGN_NAME)]
-foreach key {width height x_elbow y_elbow band logic_area free_area die_area} {
+foreach key {width height x_elbow y_elbow band logic_area band_density free_area die_area} {
   puts $record [format "%-22s %.3f" $key [dict get $plan $key]]
 }
 dict for {name place} [dict get $plan place] {

@@ -10,12 +10,13 @@ source $::env(DESIGN_HOME)/scripts/floorplan_util.tcl
 # edge      die edge to a partition
 # channel   between neighbouring partitions; the limit is 12
 # strip     between the north-west banks and the notch, for the fabric ports
-# band      least height of the band of top logic along the elbow
+# band      height of the band of top logic along the elbow, fixed at the
+#           RTL freeze (doc/plan.rst, 9.5)
 # ORFS sources hooks inside a procedure, so these live in the global scope.
 set ::top_edge    5.0
 set ::top_channel 10.0
 set ::top_strip   12.0
-set ::top_band    30.0
+set ::top_band    83.0
 
 # Partitions of one kind, in name order
 proc partitions {master_name} {
@@ -72,10 +73,13 @@ proc top_plan {} {
   set x_elbow [expr {$top_edge + 2 * $bank_width + $top_channel + $top_strip}]
   set width [expr {$x_elbow + 2 * $bank_width + $top_channel + $top_edge}]
 
-  # The band is tall enough to hold the top's own logic at the placement
-  # density, so that the hub stays compact at the elbow.
-  set band [expr {max($top_band, $logic_area / $::env(PLACE_DENSITY) / $width)}]
-  set band [expr {ceil($band)}]
+  # The band holds the top's own logic at the placement density, so that
+  # the hub stays compact at the elbow. At the RTL freeze, 11,680 um2 of top logic at the placement density of
+  # 0.45 over the die's width gave 83 um. The band is fixed since, so that
+  # later RTL is placed in the same outline; the density that the logic
+  # reaches in it is recorded.
+  set band $top_band
+  set band_density [expr {$logic_area / $band / $width}]
   set y_elbow [expr {$top_edge + $bank_height + $band}]
   set height [expr {$y_elbow + $bank_height + $top_edge}]
   set die_area [expr {$width * $y_elbow + $x_elbow * ($height - $y_elbow)}]
@@ -88,7 +92,7 @@ proc top_plan {} {
 
   set plan [dict create \
     width $width height $height x_elbow $x_elbow y_elbow $y_elbow band $band \
-    logic_area $logic_area free_area $free die_area $die_area]
+    logic_area $logic_area band_density $band_density free_area $free die_area $die_area]
 
   set west_bank_x [list $top_edge [expr {$top_edge + $bank_width + $top_channel}]]
   set east_bank_x [list $x_elbow [expr {$x_elbow + $bank_width + $top_channel}]]
