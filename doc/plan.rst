@@ -877,9 +877,14 @@ rounded up to whole pairs of rows (0.54 um) and its width to whole sites
 (0.054 um), and a 1 um margin around the core gives the partition's outline.
 A macro is 8.36 x 33.6 um (280.9 um2), macros in a column stand 4 rows (1.08
 um) apart, and the macro halo is 2 um across and 1 um along the column. The
-figures below come from the first full-size netlist (synthesis run
-``synth-4``). They take the macro's size from its abstract and do not depend
-on its timing view.
+figures below come from the netlists of the RTL freeze (commit ``a59d68c``;
+the first full-size netlist, synthesis run ``synth-4``, gave the same
+outlines). They take the macro's size from its abstract and do not depend on
+its timing view. At the freeze the outlines were fixed: each partition's
+settings give its core and die as ``CORE_AREA`` and ``DIE_AREA``, and the top
+a band of 83 um, so that later RTL is placed in the same floorplan. The
+outline script still derives the size from the netlist and records it beside
+the fixed one, with the utilization that the netlist reaches.
 
 9.3 Bank partition
 ------------------
@@ -894,16 +899,17 @@ than from the next. The sizes follow.
 =========================================  ==============================================
 Item                                       Value
 =========================================  ==============================================
-Cells, flops at scan size                  3,788.8 um2
+Cells, flops at scan size                  3,792.1 um2
 Macros                                     10 x 280.9 = 2,809.0 um2
-Core area at 58%                           6,597.8 / 0.58 = 11,375.5 um2
-Height at aspect 2                         sqrt(2 x 11,375.5) = 150.8 um, below the column
+Core area at 58%                           6,601.1 / 0.58 = 11,381.2 um2
+Height at aspect 2                         sqrt(2 x 11,381.2) = 150.9 um, below the column
 Memory column                              5 x 33.6 + 4 x 1.08 = 172.32 um
 Core height                                172.32 um rounded up to 320 row pairs = 172.8 um
-Core width                                 11,375.5 / 172.8 = 65.83, so 65.88 um (1,220 sites)
+Core width                                 11,381.2 / 172.8 = 65.86, so 65.88 um (1,220 sites)
 Core                                       65.88 x 172.8 um = 11,384.1 um2, utilization 58.0%
-Outline                                    67.88 x 174.8 um
-Utilization after the drop (+8% logic)     (1.08 x 3,788.8 + 2,809.0) / 11,384.1 = 60.6%
+Outline (die)                              67.88 x 174.8 um = 11,865.4 um2
+Utilization after the drop (+8% logic)     (1.08 x 3,792.1 + 2,809.0) / 11,384.1 = 60.6%
+Utilization after the drop (+20% logic)    (1.20 x 3,792.1 + 2,809.0) / 11,384.1 = 64.7%
 =========================================  ==============================================
 
 The bank has 549 signal pins, all on its south edge between the columns,
@@ -932,7 +938,7 @@ Memory column                              3 x 33.6 + 2 x 1.08 = 102.96 um
 Core height                                115.63 um rounded up to 215 row pairs = 116.10 um
 Core width                                 13,370.5 / 116.10 = 115.16, so 115.18 um (2,133 sites)
 Core                                       115.18 x 116.10 um = 13,372.6 um2, utilization 62.0%
-Outline                                    117.18 x 118.10 um
+Outline (die)                              117.18 x 118.10 um = 13,839.2 um2
 =========================================  ==============================================
 
 The miss partition has 1,429 signal pins, each group on the edge that faces
@@ -954,8 +960,9 @@ Margin                                     Value
 Die edge to a partition                    5 um
 Plain channel between partitions           10 um, within the limit of 12 um
 ``u_bank1`` to the notch's west edge       12 um, a strip for the fabric ports
-Band height                                the top's logic at placement density 0.65
-                                           over the die width, at least 30 um
+Band height                                the top's logic at placement density 0.45
+                                           over the die width (0.65 in the first plan
+                                           left the band's global route overflowed)
 =========================================  ==============================================
 
 The sizes follow.
@@ -965,13 +972,13 @@ Item                                       Value
 =========================================  ==============================================
 Elbow, x                                   5 + 2 x 67.88 + 10 + 12 = 162.76 um
 Width                                      162.76 + 2 x 67.88 + 10 + 5 = 313.52 um
-Top logic, flops at scan size              11,616.5 um2
-Band height                                11,616.5 / 0.65 / 313.52 = 57.0, so 58 um
-Elbow, y                                   5 + 174.8 + 58 = 237.8 um
-Height                                     237.8 + 174.8 + 5 = 417.6 um
-Die area                                   313.52 x 237.8 + 162.76 x 179.8 = 103,819 um2
+Top logic, flops at scan size              11,680.1 um2
+Band height                                11,680.1 / 0.45 / 313.52 = 82.8, so 83 um (fixed)
+Elbow, y                                   5 + 174.8 + 83 = 262.8 um
+Height                                     262.8 + 174.8 + 5 = 442.6 um
+Die area                                   313.52 x 262.8 + 162.76 x 179.8 = 111,657 um2
 Partitions                                 4 x 67.88 x 174.8 + 117.18 x 118.10 = 61,301 um2
-Left for the top                           42,518 um2
+Left for the top                           50,356 um2
 =========================================  ==============================================
 
 The partitions are placed as below (lower-left corner, um).
@@ -979,8 +986,8 @@ The partitions are placed as below (lower-left corner, um).
 ==============  ==============  ===========  =========================================
 Instance        Origin          Orientation  Note
 ==============  ==============  ===========  =========================================
-``u_bank0``     5.0, 237.8      R0 (N)       on the band, pins south
-``u_bank1``     82.88, 237.8    R0 (N)       12 um from the notch's west edge
+``u_bank0``     5.0, 262.8      R0 (N)       on the band, pins south
+``u_bank1``     82.88, 262.8    R0 (N)       12 um from the notch's west edge
 ``u_bank2``     162.76, 5.0     MX (FS)      under the band, pins north
 ``u_bank3``     240.64, 5.0     MX (FS)      5 um from the east edge
 ``u_miss``      5.0, 61.7       R0 (N)       north edge on the band's floor
