@@ -117,8 +117,8 @@ estimate_parasitics -placement
 # wire. Each input that meets logic other than buffers, inverters, registers
 # and clock gates gets a buffer again, and each output that no buffer or
 # inverter within 10 um drives gets one beside its pin. The port keeps the
-# net of its own name. All are held by dont_touch through the repairs to
-# come.
+# net of its own name. These and the buffers that already stood at a port
+# are held by dont_touch through the repairs to come.
 proc is_buffer_cell {name} {
   return [expr {[string match BUF* $name] || [string match HB* $name] || [string match INV* $name]}]
 }
@@ -154,6 +154,7 @@ foreach bterm [$block getBTerms] {
     lassign [$driver getAvgXY] found driver_x driver_y
     set reach [expr {abs($driver_x - [$box xMin]) + abs($driver_y - [$box yMin])}]
     if {[is_buffer_cell [[[$driver getInst] getMaster] getName]] && $reach <= $near} {
+      set_dont_touch [sta::db_inst_to_sta [$driver getInst]]
       continue
     }
     set buffer [odb::dbInst_create $block $buffer_master port_buffer_$port_buffers]
@@ -176,6 +177,14 @@ foreach bterm [$block getBTerms] {
       }
     }
     if {!$bare} {
+      # The buffers that already stand at the port are kept: the setup
+      # repair after global routing removed one at the bank
+      # (mreq_entry_credit[1]), which left the port on an AND gate.
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_buffer_cell [[[$iterm getInst] getMaster] getName]]} {
+          set_dont_touch [sta::db_inst_to_sta [$iterm getInst]]
+        }
+      }
       continue
     }
     set buffer [insert_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] \
