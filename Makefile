@@ -59,7 +59,7 @@ ci:
 	@failed=(); \
 	step() { echo "=== $$*"; "$$@" || failed+=("$$*"); }; \
 	for level in $(LEVELS); do \
-	    step signoff run signoff/$$level.toml -j 4 --only lock,design,bench --out build/ci/$$level; \
+	    step signoff run signoff/$$level.toml -j 4 --only lock,design,bench,coverage --out build/ci/$$level; \
 	done; \
 	step signoff run signoff/csc_top.toml -j 6 --only mutants --out build/ci/csc_top_mutants; \
 	for level in $(LEVELS); do \
