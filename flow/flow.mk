@@ -63,7 +63,7 @@ picture-$(1): doc/images/$(1)_placed.png doc/images/$(1).png
 
 doc/images/$(1)_placed.png: build/$(1)/place/placed.def
 	mkdir -p doc/images
-	PICTURE_LEFS="$(FLOW_LEFS) $(call flow_views_of,$(1))" PICTURE_DEF=$$< PICTURE_PNG=$$@ \
+	PICTURE_LEFS="$(FLOW_LEFS) $(filter %.lef,$(call flow_views_of,$(1)))" PICTURE_DEF=$$< PICTURE_PNG=$$@ \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/picture.tcl
 
 doc/images/$(1).png: build/$(1)/final/$(1).def
