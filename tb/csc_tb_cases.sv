@@ -544,6 +544,73 @@ package csc_tb_cases_pkg;
       store_defaults();
     endtask
 
+    // A READ sent again after a store reset keeps its write-back slot, so once
+    // everything completes, 16 READs go out again. The first entry of
+    // sub-bank 6 is retired and taken again by a miss that waits for a slot,
+    // so that it waits beside the resent READ of the second entry.
+    task case_resend_slot();
+      int resent;
+      int fresh;
+      int lane;
+      $display("case resend_slot: resent READ and fresh miss share the slots");
+
+      // two misses of sub-bank 6, the first completes, the second waits
+      env.store.hold = 1;
+      env.send_wait(4, op_grant(voq_of(env.fresh_destination(6, 40), 0), 6));
+      env.wait_store_reads(1);
+      resent = env.fresh_destination(6, 41);
+      env.send_wait(5, op_grant(voq_of(resent, 1), 7));
+      env.wait_store_reads(2);
+      env.store.freeze_destination(resent);
+      env.store.hold = 0;
+      while (env.store.fills_waiting() > 1) begin
+        env.wait_cycles(1);
+      end
+      env.wait_cycles(150);
+
+      // the other 15 slots from other sub-banks, then a miss that waits
+      env.store.hold = 1;
+      lane = 0;
+      for (int k = 0; k < WRITEBACK_SLOTS - 1; k++) begin
+        int s;
+        s = k % (SUBBANK_COUNT - 1);
+        s = (s >= 6) ? s + 1 : s;
+        env.send(lane, op_request(voq_of(env.fresh_destination(s, 42 + k / SUBBANK_COUNT),
+                                         k % CLASSES), 1, 2));
+        lane = (lane + 1) % LANES;
+      end
+      env.wait_store_reads(WRITEBACK_SLOTS);
+      fresh = env.fresh_destination(6, 44);
+      env.send_wait(0, op_request(voq_of(fresh, 2), 2, 1));
+      env.wait_cycles(60);
+
+      // store reset with every slot held; the resent READs come back
+      env.bs_reset(env.bs_reset_ns());
+      env.wait_store_reads(WRITEBACK_SLOTS - 1);
+      env.wait_cycles(40);
+      env.store.hold = 0;
+      env.wait_quiet();
+
+      // three misses per sub-bank against held fills: 16 READs leave
+      env.store.hold = 1;
+      lane = 0;
+      for (int k = 0; k < 3; k++) begin
+        for (int s = 0; s < SUBBANK_COUNT; s++) begin
+          env.send(4 + lane, op_grant(voq_of(env.fresh_destination(s, 45 + k), s % CLASSES),
+                                      3 + k));
+          lane = (lane + 1) % LANES;
+        end
+      end
+      env.wait_store_reads(WRITEBACK_SLOTS);
+      env.wait_cycles(100);
+      if (env.store.fills_waiting() != WRITEBACK_SLOTS) begin
+        env.fail($sformatf("%0d READs reached the store after a store reset, 16 slots expected",
+                           env.store.fills_waiting()));
+      end
+      env.store.hold = 0;
+      env.wait_quiet();
+    endtask
+
     task run_store();
       store_defaults();
       if (env.selected("writeback_pass")) case_writeback_pass();
@@ -553,6 +620,7 @@ package csc_tb_cases_pkg;
       if (env.selected("cam_full")) case_cam_full();
       if (env.selected("cam_reuse")) case_cam_reuse();
       if (env.selected("miss_fairness")) case_miss_fairness();
+      if (env.selected("resend_slot")) case_resend_slot();
       store_defaults();
       env.read_back();
       env.check_counters();
