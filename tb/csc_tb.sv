@@ -13,6 +13,7 @@ module csc_tb;
   import csc_tb_workload_pkg::*;
   import csc_tb_model_run_pkg::*;
   import csc_tb_cases_pkg::*;
+  import csc_tb_cases_bank_pkg::*;
   import csc_tb_resets_pkg::*;
   import csc_tb_protocol_pkg::*;
 
@@ -57,6 +58,7 @@ module csc_tb;
   csc_tb_workload  workload;
   csc_tb_model_run model_run;
   csc_tb_cases     cases;
+  csc_tb_bank_cases bank_cases;
   csc_tb_resets    resets;
   csc_tb_protocol  protocol;
 
@@ -117,6 +119,7 @@ module csc_tb;
     workload  = new(env, traffic);
     model_run = new(env);
     cases     = new(env, traffic);
+    bank_cases = new(env);
     resets    = new(env, traffic);
     protocol  = new(env);
 
@@ -162,12 +165,18 @@ module csc_tb;
 
     case (env.test_name)
       "workload":  workload.run();
-      "model":     model_run.run();
+      "model": begin
+        model_run.run();
+        bank_cases.run_model();
+      end
       "random":    traffic.run_random();
       "miss":      cases.run_miss();
       "store":     cases.run_store();
       "output":    cases.run_output();
-      "ecc":       cases.run_ecc();
+      "ecc": begin
+        cases.run_ecc();
+        bank_cases.run_ecc();
+      end
       "config":    cases.run_config();
       "reset":     resets.run_alone();
       "reset_min": resets.run_minimum();
