@@ -28,3 +28,6 @@ top-8,csc_top,GDS,84063,18740,74456,2.4,0.086,0,0.009,22,0,on route-4 views; 22 
 top-9,csc_top,GDS,84224,18740,74405,2.0,0.056,0,0.009,12,0,scan_en tree repaired after hold repair and held by dont_touch
 signoff-1,csc_miss,sign-off,49336,13067,9364,8.2,0.011,0,0.006,,0,route-4; 22 checks pass; coverage mutants gatesim structure fail (signoff/pending)
 signoff-1,csc_top,sign-off,84224,18740,74405,2.0,,,,12,0,top-9; slack clocks electrical routing lvs pass; structure crossings coverage gatesim fail (signoff/pending); drc still running
+route-5,csc_bank,GDS,26585,6535,7222,10.1,0.009,0,0.007,2,0,RTL freeze a59d68c; buffers that stand at ports held by dont_touch; outline fixed
+route-5,csc_miss,GDS,49345,13067,9374,5.7,0.003,0,0.003,0,0,RTL freeze a59d68c; buffers that stand at ports held by dont_touch; outline fixed
+top-10,csc_top,GDS,83819,18740,74423,1.5,0.062,0,0.009,24,0,RTL freeze a59d68c on route-5 views; band fixed at 83 um

@@ -1,0 +1,66 @@
+==================
+Mutants and tests
+==================
+
+The mutant check draws 30 mutants over all modules and 20 more in control
+logic, and the testbench must catch 26 and 14 of them. The top's draw
+covers the modules of every level, since the partitions are tested where
+they stand. Each partition's own sign-off run draws over its modules alone.
+
+1. Top-level draw
+=================
+
+The table lists the draws at the top since the output fix.
+
+============  ==========================  ==============  ==============  ==========
+Commit        Bench                       All (bar 26)    Control (14)    Survivors
+============  ==========================  ==============  ==============  ==========
+``a59d68c``   twelve runs pass            27 of 30        20 of 20        3
+``b42b78b``   with case ``resend_slot``   28 of 30        20 of 20        2
+============  ==========================  ==============  ==============  ==========
+
+The survivor that the store case ``resend_slot`` now catches stuck one
+request bit of the miss engine's command round-robin (``csc_miss_rr``,
+group 6) at 0 below the next place. Both entries 96 and 97 are then granted
+at once. The index encoder sends entry 97's READ, which is a real waiting
+entry, so the store sees nothing wrong. But when entry 97 is a READ resent
+after a store reset, which keeps its write-back slot, the group is charged
+a second slot that never comes back. The case fills all 16 slots around a
+store reset and counts the READs that leave afterwards. The mutant lets 15
+through:
+
+.. code-block:: text
+
+   25508.840 ns MISMATCH only 15 reads reached the store, 16 expected
+   BENCH FAIL 2 errors, first: only 15 reads reached the store, 16 expected
+
+The unchanged RTL passes the case on seeds 1 to 5, and the mutant fails on
+each of them (scratch copy of the RTL with the one change, outside the
+repository).
+
+2. Survivors with no test
+=========================
+
+Two survivors change nothing that the specification defines at the ports.
+They are listed here, and no test was written for them.
+
+* ``csc_icg.sv:12``, the clock inverted at one clock gate of a miss-table
+  entry. In a simulation without delays the entry's registers then load at
+  the falling edge the values that they would load at the next rising edge,
+  since nothing changes between the two. Only timing or a gate-level run
+  with delays could show it.
+* ``csc_subbank_outq.sv:67``, bit 0 of the message credit count inverted in
+  ``credits != 0`` of one sub-bank's output queue. A count of 1 then reads
+  as none and a count of 0 never comes about, so the sub-bank uses three of
+  its four credits to the top's receive FIFO. Three credits still carry the
+  specified rate of one message every second cycle from one source
+  (*Credit State Cache: Ports and Registers*, section 8), and the buffering
+  under back-pressure is not specified.
+
+3. Bank partition's draw
+========================
+
+The whole run of the bank partition at commit ``0fff8cf`` caught 24 of 30
+mutants (bar 26) and passed the control-logic bar. Its seven survivors are
+listed in ``runs/signoff_csc_bank.rst``, with the cases written for them
+since.
