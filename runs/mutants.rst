@@ -61,6 +61,36 @@ They are listed here, and no test was written for them.
 ========================
 
 The whole run of the bank partition at commit ``0fff8cf`` caught 24 of 30
-mutants (bar 26) and passed the control-logic bar. Its seven survivors are
-listed in ``runs/signoff_csc_bank.rst``, with the cases written for them
-since.
+mutants (bar 26) and passed the control-logic bar. Cases written for its
+survivors (``csc_tb_cases_bank.sv``, in the runs ``test=model`` and
+``test=ecc``) then caught 27 of 30 and 19 of 20 in a run of the mutant check
+alone on the bank. Each targeted mutant was also applied by hand to a
+scratch copy of the RTL, and its run failed:
+
+==========================================  ==========  =====================================================
+Mutant                                      Run         First failure
+==========================================  ==========  =====================================================
+merge ``count[6]`` lost in ``eligible``     test=model  ``ELIG voq=0f1a el=0 matches no operation``
+uncorrectable data count, bit 11 stuck      test=ecc    ``BANK_DATA_UNCORRECTABLE of sub-bank 0 reads 2049``
+miss queue reset inverted                   test=ecc    ``watchdog: no transfer for 6000 cycles``
+counter reset lost                          test=ecc    ``counter after a core reset reads 1``
+==========================================  ==========  =====================================================
+
+Four survivors change nothing that the specification defines at the
+ports, by the reasons below. These are arguments from reading the RTL, not
+proofs.
+
+* ``csc_subbank_lookup.sv:54``, ``!hit`` stuck at 1 in the victim check. It
+  differs only when a fill hits its own destination, which cannot happen:
+  a destination has one miss entry at a time, and a tag error cancels the
+  operation before its victim is loaded.
+* ``csc_ecc_correct.sv:35``, one bit of the position constant of data bit
+  29. It changes only syndromes 36 and 52, and the error-injection register
+  flips only code bits 0 and 1, while the backing store's lines carry no
+  code. No port can make either syndrome.
+* ``csc_bank_mreq.sv:176``, sub-bank 1 reading sub-bank 0's fill reserve.
+  A fill of sub-bank 1 may then wait for the other reserve, and the
+  specification sets no fill latency.
+* ``csc_subbank.sv:353``, ``s1_normal`` stuck at 1 in ``s1_write``. The only
+  operations that are not normal come from the fill slot, whose type field
+  is always 0, never ``VOQ_WRITE``.
