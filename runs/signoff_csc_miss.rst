@@ -3,13 +3,11 @@ Sign-off of the miss engine
 ===========================
 
 The miss partition was judged by a whole run of ``signoff run
-signoff/csc_miss.toml --record`` on its routed DEF and GDS (run ``route-4``
-of ``runs.csv``). The run took 42 minutes on four threads, most of it in
-the benches, the gate-level runs and the timing audit. Every layout and
-timing check passed. The verdict was FAIL on three checks of the function
-group, all caused by the testbench and the top's RTL, and on the structure
-check, whose 33 unread inputs are a read-only register file's write port.
-Each miss stands in ``signoff/pending``.
+signoff/csc_miss.toml`` at commit ``6603965`` on its routed DEF and GDS of
+run ``route-5`` (RTL freeze ``a59d68c``). It took 45 minutes on four
+threads. Every layout, timing and function check passed except the mutant
+check, whose general bar the testbench of that commit missed by two
+mutants. That miss stands in ``signoff/pending``, so the verdict is OPEN.
 
 1. Verdict
 ==========
@@ -18,30 +16,35 @@ The lines below are the run's own, shortened.
 
 .. code-block:: text
 
+   PASS  lock         2 of 2 items passed
    PASS  placement    4 of 4 items passed
    PASS  grid         7 of 7 items passed
-   FAIL  structure    5 of 6 items passed        unread_input: 33 (cfg_write, cfg_wdata)
-   PASS  equiv        6 of 6 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
    PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
    PASS  crossings    2 of 2 items passed
-   PASS  macros       7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
    PASS  electrical   13 of 13 items passed
    PASS  slack        36 of 36 items passed
    PASS  corners      11 of 11 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  power        3 of 3 items passed
    PASS  rtl          6 of 6 items passed
    PASS  routing      6 of 6 items passed
-   PASS  power        3 of 3 items passed
    PASS  ir           2 of 2 items passed
-   PASS  drc          3 of 3 items passed        (20643 stock-block markers not judged)
+   PASS  coverage     3 of 3 items passed
+   PASS  bench        15 of 15 items passed
    PASS  exceptions   3 of 3 items passed
-   PASS  constrained  19 of 19 items passed
    PASS  clocks       10 of 10 items passed
+   PASS  constrained  19 of 19 items passed
    PASS  sdc          20 of 20 items passed
-   OPEN  bench        14 of 15 items passed      run/test=output (pending)
-   ERROR coverage     1 of 2 items passed        test=output does not pass
-   ERROR mutants      0 of 1 items passed        test=output does not pass
-   FAIL  gatesim      0 of 24 items passed       csc_ret.sv:98 request_check at 0.000 ns
-   SIGNOFF FAIL csc_miss (not signed off): 22 passed; failed: coverage, mutants, gatesim, structure
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   OPEN  mutants      1 of 2 items passed      all: 80 % (at least 85), 24 of 30 caught
+   PASS  record       19 of 19 items passed
+   SIGNOFF OPEN csc_miss (not signed off): 27 passed; open: mutants
 
 2. Figures
 ==========
@@ -51,26 +54,40 @@ The table gives the main figures of the run.
 =========================  ==============
 Figure                     Value
 =========================  ==============
-Setup slack, func, SS      +10.6 ps
-Hold slack, func, FF       +6.2 ps
-Hold slack, func, SS       +18.4 ps
+Setup slack, func, SS      +2.3 ps
+Hold slack, func, FF       +5.3 ps
+Hold slack, func, SS       +19.4 ps
 Clock latency, SS          246 ps
-Clock skew                 25.4 ps
-Port skew                  14.9 ps
-Clock slew, TT             21.0 ps
-Placed cells               49,336
-Cell area                  8,521 um2
-Utilisation (with taps)    70.6%
+Clock skew                 26.4 ps
+Port skew                  15.1 ps
+Clock slew                 21.0 ps
+Placed cells               49,345
+Registers                  13,067
+Cell area                  8,481 um2
+Die                        117.18 x 118.10 um, 13,839 um2
+Utilisation (with taps)    70.3%
 Router violations          0
+Lines, branches covered    99.0%, 98.5%
 Power (workload)           37.4 mW
 Static IR drop             0.78% (5.4 mV)
 =========================  ==============
 
-3. Not checked
+3. Mutant survivors
+===================
+
+The general draw left six survivors. Three change the write-back slots
+(``csc_miss_command.sv:104`` and ``:126``, and the command round-robin at
+``csc_miss_rr.sv:36``), one the engine-message credit count
+(``csc_miss_msg_credit.sv:28``), one the replay's second word
+(``csc_miss_replay.sv:348``) and one an unused message bit
+(``csc_miss_pipe.sv:779``). The store case ``resend_slot`` and cases aimed at
+the others were written after this run.
+
+4. Not checked
 ==============
 
-The DRC deck ran on 36 of the die's 144 windows, which is the command's
-own sample. The memories have no layout and only a typical view, so every
-path through them and their power and drop are estimates. The [[allow]]
-entry for the unread inputs was added after this run and has not been
-through a whole run.
+The DRC deck ran on 36 of the die's 144 windows, and 20,990 markers in
+twelve rules that stock blocks also break were not judged. The memories
+have no layout and a typical view only. Hold inside the partition is
+judged again by the project's flat timing across the levels
+(``runs/own_checks.rst``).
