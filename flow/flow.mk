@@ -152,3 +152,9 @@ check-floorplan: place
 	python3 flow/scripts/check_floorplan.py $(foreach level,$(LEVELS),build/$(level))
 
 .PHONY: place route final pictures check-floorplan
+
+# Figures of the last sign-off run of every level, for runs/signoff.csv
+signoff-figures:
+	python3 flow/scripts/signoff_figures.py runs/signoff.csv \
+	    $(foreach level,$(LEVELS),$(level)=build/signoff_$(level)/report.json)
+.PHONY: signoff-figures

@@ -77,15 +77,18 @@ level's estimated power, every rail fed over its top supply layer. The top's
 worst drop is added to each partition's worst, a bound wherever the two
 lie. The shares are 2.0% for the top and 1.0% for each partition.
 
-2. Run checks-1
+2. Run checks-2
 ===============
 
-Run ``checks-1`` is one ``make checks`` (29 minutes) on the routed builds
-of the three levels that were current when it started, unchanged until it
-ended. Every level was final, so clocks were
-propagated and every SPEF extracted. The IR drop of the bank came from its
-sign-off report, whose recorded DEF digest equals the layout's; the miss
-partition and the top had no such report and were estimated.
+Run ``checks-2`` is one ``make checks`` (about 35 minutes beside other work)
+on the routed builds of the RTL freeze (``route-5`` and ``top-10``), which
+did not change while it ran. Every level was final, so clocks were
+propagated and every SPEF extracted. In that run the IR check took the bank
+from a sign-off report of an earlier layout, which it rejected, and fell back
+on its own estimate (1.89% on VSS), so the sum with the top failed at 3.39%.
+``make check-ir`` was run again once the bank's sign-off run of the same
+layout had ended, and took both partitions from their sign-off reports; the
+table gives that result.
 
 2.1 Results
 -----------
@@ -95,51 +98,41 @@ The table gives the figure of each check.
 =====================  ==================================================  ======================  ======
 Check                  Figure                                              Limit                   Result
 =====================  ==================================================  ======================  ======
-Scan shift             13 chains at the top (8,620, 8,619, 1,495 and       every bit as shifted    PASS
+Scan shift             13 chains at the top (8,619, 8,620, 1,495 and       every bit as shifted    PASS
                        3,267 to 6,534 flops), 2 in each partition;
                        57,941 of 57,941 scan flops on chains
 Four-state reset       RTL and netlists: 0 unknown samples of              none unknown            PASS
                        ``ing_ready``, ``fab_credit``, ``elig_valid``
                        (200 each) and ``bs_evict_valid``,
                        ``bs_fill_credit`` (153 each)
-Flat timing, setup     func slow +43.0 ps, func fast +301.9 ps,            0 ps                    PASS
-                       shift slow +8,939.9 ps, shift fast +9,349.9 ps;
+Flat timing, setup     func slow +15.5 ps, func fast +294.4 ps,            0 ps                    PASS
+                       shift slow +8,943.0 ps, shift fast +9,342.4 ps;
                        TNS 0 in every run
-Flat timing, hold      func and shift: slow +21.5 ps, fast +6.4 ps;        0 ps                    PASS
+Flat timing, hold      func and shift: slow +21.4 ps, fast +5.9 ps;        0 ps                    PASS
                        TNS 0; 0 loaded nets without parasitics
-SLVT share             16,079 of 239,612 cells, 6.7%                       28%                     PASS
-Utilization            bank 0.580, miss 0.620                              58%, 62% +- 1 point     PASS
+SLVT share             14,834 of 239,504 cells, 6.2%                       28%                     PASS
+Utilization            bank 0.580, miss 0.620 (layouts 0.630, 0.697)       58%, 62% +- 1 point     PASS
 Channels               ``u_bank0``-``u_bank1`` 10.02 um,                   12 um                   PASS
                        ``u_bank2``-``u_bank3`` 9.88 um
-Skew between levels    slow: -14.8 to -6.4 ps, fast: -10.5 to +2.5 ps      30 ps                   PASS
-                       from the top's mean (502.2 and 305.8 ps)
-Cells                  239,612 cells, 43 memories                          405,000 cells, 43       PASS
+Skew between levels    slow: -20.3 to -5.6 ps, fast: -10.6 to +2.1 ps      30 ps                   PASS
+                       from the top's mean
+Cells                  239,504 cells, 43 memories                          405,000 cells, 43       PASS
 IR drop                VDD 1.76% + 0.80% = 2.56%, VSS 1.86% + 0.81% =      3% a rail               PASS
-                       2.67% (top and bank); miss 0.78% and 0.77%
+                       2.67% (top and bank); top and miss 2.54% and 2.63%
 =====================  ==================================================  ======================  ======
 
-The top's estimate drew 585.8 mW, with each bank at its sign-off power of
-104.5 mW and the miss partition at its own estimate of 45.8 mW. The top's
-worst drop on both rails is at the supply pins of ``u_bank2`` (196.8,
-94.1 um), so the bound of the sum is close to the real figure there. Each
-level stays within its share.
+The top's drop is the own estimate at default activity, with each partition
+at its sign-off power. The partitions' drops are their sign-off figures.
 
-The worst flat hold at the fast corner ends on scan inputs inside the miss
-partition (``u_miss/g_bank[0].u_buffer.in_data[44]``, +6.4 ps), and the
-worst setup at the slow corner inside it too
-(``u_miss/u_regs.saturations[19]``, +43.0 ps). With port paths included
-the slow setup is unchanged and the fast setup is +255.6 ps, against a
-reference that the partitions' registers move, so those figures are for
-comparison only. The utilization figures are the synthesized netlists over
-the core; the cells and memories of the layouts fill 0.630 (bank) and
-0.700 (miss) of it after the scan swap, repair and the tree.
+2.2 Run checks-1
+----------------
 
-The port registers counted were 3,460 at the top, 918 in each bank and
-1,390 in the miss partition. Their insertion delays spanned 103.2 ps at the
-slow corner across all levels, most of it inside the banks (429.7 to
-526.3 ps), but the level means lie within 15 ps of each other.
+Run ``checks-1`` judged the builds before the RTL freeze (``route-4`` and
+``top-9``). Every check passed: flat setup +43.0 ps and hold +6.4 ps, SLVT
+6.7% of 239,612 cells, skew within -14.8 to +2.5 ps, and IR 2.67% on VSS
+with the bank from its sign-off report.
 
-2.2 Earlier runs
+2.3 Earlier runs
 ----------------
 
 Four earlier runs of the checks, on builds that the flow replaced while they
