@@ -87,6 +87,7 @@
       "tb/csc_tb_model_run.sv",
       "tb/csc_tb_cases.sv",
       "tb/csc_tb_cases_bank.sv",
+      "tb/csc_tb_cases_miss.sv",
       "tb/csc_tb_resets.sv",
       "tb/csc_tb_protocol.sv",
       "tb/csc_tb.sv"

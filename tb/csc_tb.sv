@@ -14,6 +14,7 @@ module csc_tb;
   import csc_tb_model_run_pkg::*;
   import csc_tb_cases_pkg::*;
   import csc_tb_cases_bank_pkg::*;
+  import csc_tb_cases_miss_pkg::*;
   import csc_tb_resets_pkg::*;
   import csc_tb_protocol_pkg::*;
 
@@ -59,6 +60,7 @@ module csc_tb;
   csc_tb_model_run model_run;
   csc_tb_cases     cases;
   csc_tb_bank_cases bank_cases;
+  csc_tb_miss_cases miss_cases;
   csc_tb_resets    resets;
   csc_tb_protocol  protocol;
 
@@ -120,6 +122,7 @@ module csc_tb;
     model_run = new(env);
     cases     = new(env, traffic);
     bank_cases = new(env);
+    miss_cases = new(env);
     resets    = new(env, traffic);
     protocol  = new(env);
 
@@ -170,8 +173,14 @@ module csc_tb;
         bank_cases.run_model();
       end
       "random":    traffic.run_random();
-      "miss":      cases.run_miss();
-      "store":     cases.run_store();
+      "miss": begin
+        miss_cases.run_miss();
+        cases.run_miss();
+      end
+      "store": begin
+        miss_cases.run_store();
+        cases.run_store();
+      end
       "output":    cases.run_output();
       "ecc": begin
         cases.run_ecc();
