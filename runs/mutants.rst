@@ -94,3 +94,39 @@ proofs.
 * ``csc_subbank.sv:353``, ``s1_normal`` stuck at 1 in ``s1_write``. The only
   operations that are not normal come from the fill slot, whose type field
   is always 0, never ``VOQ_WRITE``.
+
+4. Miss partition's draw
+========================
+
+The whole run of the miss partition at commit ``6603965`` caught 24 of 30
+mutants (bar 26) and passed the control-logic bar. The present bench, with
+``resend_slot`` and the sub-bank cases, still caught 24. Cases written for
+its survivors (``csc_tb_cases_miss.sv``, in the runs ``test=miss`` and
+``test=store``) then caught 29 of 30 and 18 of 20 in a run of the mutant
+check alone on the miss partition. Each targeted mutant was also applied by
+hand to a scratch copy of the RTL, and its run failed:
+
+==============================================  ==========  ==================================================
+Mutant                                          Run         First failure
+==============================================  ==========  ==================================================
+unused message bit 5 stuck at 1                 test=miss   ``MISMATCH unexpected VOQ_RSP voq=0254``
+engine message credit pulse stuck at 1          test=miss   ``MISMATCH unexpected VOQ_RSP voq=0654``
+command round-robin, group 5                    test=store  ``3 READs reached the store for 2 misses``
+write-back slot index bit 0 stuck at 1          test=store  ``watchdog: no transfer for 6000 cycles``
+slot 6 line bit 32 inverted                     test=store  ``VOQ_RSP voq=1279 bal=163 ..., expected bal=179``
+waiting set never written (control)             test=store  ``watchdog: no transfer for 6000 cycles``
+==============================================  ==========  ==================================================
+
+For the first two the copy had the RTL assertions removed, so that the
+failure shows at the ports; with them, the sub-bank's output FIFO assertion
+stops the run first. Three survivors are argued, not proved, to change
+nothing at the ports: ``send_second`` stuck at 1 in the replay (the second
+message is valid only in the send state, and the first wins when both wait),
+the lost reset of ``in_valid`` in bank 3's ``mreq`` buffer (its source is
+itself reset and clears it on the next edge, well inside the minimum reset),
+and slot 2's clock-gate enable without ``evict_write`` (the spurious load
+lands only after the command register has read the line).
+
+The write-back slot case fills slots 0 to 7 only, and the engine-slot and
+READ-order cases use sub-banks 1 and 5; these are weaknesses of the cases.
+The write-back slot mutant is caught by the watchdog, not by a direct check.
