@@ -123,7 +123,7 @@ handoff: $(foreach level,$(LEVELS),handoff-$(level))
 # One whole run at a time, partitions first: a run takes up to 36 GB.
 define flow_signoff
 signoff-$(1): build/$(1)/final/$(1).def
-	signoff run signoff/$(1).toml -j $(FLOW_SIGNOFF_J) --out build/signoff_$(1)
+	signoff run signoff/$(1).toml -j $(FLOW_SIGNOFF_J) --record --out build/signoff_$(1)
 .PHONY: signoff-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call flow_signoff,$(level))))
@@ -153,8 +153,3 @@ check-floorplan: place
 
 .PHONY: place route final pictures check-floorplan
 
-# Figures of the last sign-off run of every level, for runs/signoff.csv
-signoff-figures:
-	python3 flow/scripts/signoff_figures.py runs/signoff.csv \
-	    $(foreach level,$(LEVELS),$(level)=build/signoff_$(level)/report.json)
-.PHONY: signoff-figures
