@@ -11,6 +11,20 @@ written passed, among them slack at every mode and corner, clocks,
 electrical, routing and LVS. Structure, crossings, coverage and the
 gate-level runs failed, and each stands in ``signoff/pending``.
 
+The latest whole run, ``signoff run signoff/csc_top.toml -j 6`` at commit
+``234356e`` on the layout of run ``top-10`` (RTL freeze ``a59d68c``), took
+147 minutes, most of it in the DRC deck (288 of 1,440 windows sampled).
+It passed 28 checks: structure, crossings (every crossing listed), slack
+(setup +68.3 ps, hold +8.3 ps), clocks, electrical, routing, DRC, LVS, IR,
+power (493.4 mW), coverage, the bench, gate-level runs (24 of 24) and
+mutants (28 of 30, 20 of 20). ``levels`` stayed open, because the miss
+partition's report it read was the OPEN run of ``6603965``; the later miss
+run at ``d93ea91`` ended SIGNOFF PASS. ``record`` failed, since the run was
+made without ``--record`` and ``runs/signoff.csv`` has no row for the top;
+it is listed in ``signoff/pending``. The verdict was SIGNOFF FAIL.
+
+The record below is of the earlier run ``top-9``, before the RTL freeze.
+
 1. Verdict
 ==========
 
