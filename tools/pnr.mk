@@ -42,10 +42,13 @@ pnr_session = $(call pnr_make,$(1)) CORNER=$(3) vars && \
 pnr_late_hooks = $(addprefix flow/scripts/,clock_memories.tcl clock_repair.tcl final_timing.tcl)
 pnr_hooks      = $(filter-out %/picture.tcl %/write_views.tcl $(pnr_late_hooks),$(wildcard flow/scripts/*.tcl)) \
                  tools/pnr_top_floorplan.tcl
+# The top's own scripts start only the top afresh.
+pnr_top_hooks  = $(filter %_top.tcl %/top_plan.tcl,$(pnr_hooks))
+pnr_hooks_of   = $(if $(filter csc_top,$(1)),$(pnr_hooks),$(filter-out $(pnr_top_hooks),$(pnr_hooks)))
 
 define pnr_seed
 $(call pnr_results,$(1))/1_2_yosys.v: build/$(1)/synth/synth.v constraints/$(1).func.sdc \
-                                      flow/$(1)/config.mk $(pnr_hooks)
+                                      flow/$(1)/config.mk $(call pnr_hooks_of,$(1))
 	rm -rf $(call pnr_work,$(1))
 	mkdir -p $(call pnr_results,$(1)) $(call pnr_logs,$(1))
 	cp build/$(1)/synth/synth.v $(call pnr_results,$(1))/1_2_yosys.v
