@@ -55,6 +55,11 @@ export IO_PLACER_V         = M3 M5
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY_LB_ADDON = 0.20
+# Global placement's own routing estimate read the top 1% of the bank at
+# 1.12 of its target and the vertical top 5% at 1.08, yet left the cells
+# unswollen, and global routing then overflowed on M3 and M5 beside the tag
+# memories. The target is set to 0.9 of the capacity.
+export GLOBAL_PLACEMENT_ARGS  = -routability_target_rc_metric 0.9
 export POST_GLOBAL_PLACE_TCL  = $(DESIGN_HOME)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(DESIGN_HOME)/scripts/placed.tcl
 export LAYER_PARASITICS_FILE  = $(DESIGN_HOME)/scripts/layer_rc.tcl
