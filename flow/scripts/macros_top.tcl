@@ -93,3 +93,41 @@ foreach channel $channels {
   cut_rows_in $channel
 }
 puts "Plain channels: [llength $channels] cut free of rows"
+
+# ----------------------------------------------------------------------------
+# Gap beside the miss partition and its mouth
+# ----------------------------------------------------------------------------
+# The miss partition is narrower than a bank pair, which leaves a gap
+# between its east edge and the south-east banks, under the band. Its east
+# pins reach the south-east banks' pins, which face the band, through that
+# gap; the wires leave the gap's mouth and turn east along the band's south
+# edge, past the corner of the south-east banks, where the hub's lanes to
+# those banks also pass. With rows free there, global placement spread the
+# dispatch lanes of sub-banks 5 to 7 into the gap and filled the band's
+# lowest rows at the corner, and global routing ended 18 tracks over the
+# adjusted capacity there (30 after timing repair). Soft blockages keep
+# global placement out of the gap and out of a strip 25 um high from the
+# mouth to 30 um past the corner; legalization and repair buffers may still
+# use both.
+set strip_height [expr {round(25.0 * [dbu])}]
+set strip_reach  [expr {round(30.0 * [dbu])}]
+set x_corner     [expr {round([dict get $plan x_elbow] * [dbu])}]
+foreach miss [partitions csc_miss] {
+  lassign [box_of $miss] mx0 my0 mx1 my1
+  set east [$die xMax]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x0 >= $mx1 && $y0 < $my1 && $y1 > $my0 && $x0 < $east} {
+      set east $x0
+    }
+  }
+  if {$east - $mx1 <= $limit} {
+    continue
+  }
+  set strip [odb::dbBlockage_create $block $mx1 $my1 [expr {$x_corner + $strip_reach}] [expr {$my1 + $strip_height}]]
+  $strip setSoft
+  set gap [odb::dbBlockage_create $block $mx1 $my0 $east $my1]
+  $gap setSoft
+  puts [format "Gap east of %s: %.2f um wide; it and the strip at its mouth are soft blockages" \
+    [$miss getName] [expr {($east - $mx1) / [dbu]}]]
+}
