@@ -103,7 +103,8 @@ mutants (bar 26) and passed the control-logic bar. The present bench, with
 ``resend_slot`` and the sub-bank cases, still caught 24. Cases written for
 its survivors (``csc_tb_cases_miss.sv``, in the runs ``test=miss`` and
 ``test=store``) then caught 29 of 30 and 18 of 20 in a run of the mutant
-check alone on the miss partition. Each targeted mutant was also applied by
+check alone on the miss partition, and the same in the whole runs at
+commits ``d93ea91`` and ``06bb2de``. Each targeted mutant was also applied by
 hand to a scratch copy of the RTL, and its run failed:
 
 ==============================================  ==========  ==================================================

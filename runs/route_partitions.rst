@@ -119,6 +119,9 @@ route-3   csc_miss    +12.7    +5.9      0       0          70%
 route-4   csc_bank    +23.0    +7.1      0       0          64%   port buffers, scan enable tree,
                                                                   new bank RTL
 route-4   csc_miss    +9.0     +6.4      0       0          71%
+route-5   csc_bank    +8.9     +7.2      2       0          64%   RTL freeze, outlines fixed
+route-5   csc_miss    +3.1     +2.7      0       0          70%   RTL freeze, outlines fixed
+route-6   csc_bank    +29.8    +5.4      0 (2)   0          64%   routability target 0.9
 ========  ==========  =======  ========  ======  =========  ====  ===================================
 
 The sign-off of the bank on ``route-4`` is in its own record. The hold
@@ -126,3 +129,23 @@ buffers of ``route-4`` number 1,973 in the bank and 4,057 in the miss
 partition, most of them on scan hops, and the miss partition's utilization
 rose from 62% to 71% with them. A chain stitched in the order of the tree's
 leaves would need fewer.
+
+7. Routability target of the bank
+=================================
+
+At the RTL freeze (``route-5``) the bank's first global route ended 2
+tracks over the adjusted capacity, and 4 after timing repair, on M3 and M5
+beside the tag memories, where the memory columns' pins meet the tag
+compare logic (x 12 to 17 um and 33 to 36 um, y 94 to 105 um). Global
+placement's own routing estimate had read the top 1% of the bank at 1.12
+of its target and the vertical top 5% at 1.08, yet left the cells
+unswollen. With its target set to 0.9 of the capacity
+(``GLOBAL_PLACEMENT_ARGS`` in the bank's settings, run ``route-6``) the
+cells beside the tag memories were swollen, the first global route ended
+with no overflow, and the share of the bank over 100% of what detailed
+routing can fill fell from 11.6% to 8.0%. Timing repair after global
+routing still leaves 2 gcell edges one track over the adjusted capacity
+(x 15.4 and 54.2 um, y 104.3 um, at the top edge of the tag memories), the
+figure in brackets in the table; the detailed router routed them with no
+violation. Routed setup slack rose from +8.9 to +29.8 ps; hold fell from
++7.2 to +5.4 ps. The miss partition was left as it was.

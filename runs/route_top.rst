@@ -4,9 +4,9 @@ Top tree and routing
 
 The top was taken from placement to GDS on the partitions' routed views:
 their LEF and one Liberty file for each corner, each written in a session
-of its own from an SDC without driving cells. Runs ``top-2`` to ``top-9``
+of its own from an SDC without driving cells. Runs ``top-2`` to ``top-15``
 of ``runs.csv`` are the passes below, each from the floorplan on eight
-threads.
+threads (four from ``top-10`` on).
 
 1. Global routing at a placement density of 0.65
 ================================================
@@ -111,15 +111,52 @@ top-6    0.45      83          +73.5    +10.9    32        0      partition outp
 top-7    0.45      83          +23.3    +7.8     8         0      reserve on M4 and M6, new RTL
 top-8    0.45      83          +86.3    +9.0     22        0      partition scan enable trees
 top-9    0.45      83          +56.0    +8.7     12        0      top scan enable tree held
+top-10   0.45      83          +62.0    +8.8     24 (15)   0      RTL freeze, route-5 views
+top-11   0.45      83          +60.6    +9.2     18 (30)   0      route-6 bank views
+top-15   0.45      83          +41.2    +10.5    2 (7)     0      gap and mouth kept free
 =======  ========  ==========  =======  =======  ========  =====  ==============================
 
-The overflow of the last pass, 12 tracks on 12 gcell edges, stays in the
-band's lower rows at the corner of ``u_bank2`` (x 157 to 163 um, y 180 to
-205 um) and at the foot of the band above the miss partition. Every edge
-is one or two tracks over the adjusted capacity on gcells of 0.57 um, and
-the detailed router routed them with no violation. It is an open point of
-the floorplan: the hub's lanes to the south-east banks all pass that
-corner, and a wider gap or a lane order that spreads them would clear it.
+From ``top-10`` on, the overflow is given at the end of the first global
+route, and in brackets after timing repair, which routes the repair's
+buffers again.
+
 The run times were 4 minutes for a top alone from the placed database,
 9 to 10 from its floorplan with both partitions' views, and 14 to 24 where
 the partitions were rebuilt first.
+
+7. The gap beside the miss partition
+====================================
+
+In ``top-10`` and ``top-11`` the overflow stayed in the band's lowest rows
+at the corner of ``u_bank2`` (x 157 to 190 um, y 180 to 209 um), each edge
+one track over the adjusted capacity on gcells of 0.57 um. The nets on
+those edges run from the gap between the miss partition and ``u_bank2``
+(x 122 to 163 um, under the band) to the south-east banks' pins: the miss
+partition's east pins, and the dispatch lanes of sub-banks 5 to 7, which
+global placement had spread into the gap (2,218 cells there at about 40%
+density). Their wires leave the gap's mouth and turn east past the corner.
+Four trials followed, each from the floorplan:
+
+========  =================================================  ==========  ==============
+Trial     Change                                             Overflow    Result
+========  =================================================  ==========  ==============
+top-12    soft blockage over the gap (route-5 views)         25 (21)     moved east
+top-13    100 congestion passes in place of 30               24 (15)     no change
+top-14    soft blockage over the band's lowest 25 um from    68 (48)     cells pushed
+          the mouth to 30 um past the corner                             into the gap
+top-15    both blockages                                     2 (7)       kept
+========  =================================================  ==========  ==============
+
+The global router stops its passes once every edge left over has free
+tracks beyond the adjusted capacity (pass 26 of 30 and of 100 alike), so
+more passes changed nothing. With the gap and the strip at its mouth kept
+free of global placement (``macros_top.tcl``), the lanes' cells stay in the
+band above their banks and the wires turn in rows without pins. The
+overflow left (``top-15``) is 2 edges at the first route and 7 after
+repair, at the corner (x 162 to 190 um, y 181 to 193 um) and at the miss
+partition's south-east corner (x 122 um, y 61 um). The detailed router
+routed them with no violation; it stays an open point of the floorplan, and
+a lane order that spreads the south-east lanes over the band's height, or
+the miss partition's east pins moved to its north edge, would be the next
+step. Setup slack fell from +60.6 to +41.2 ps and hold rose from +9.2 to
++10.5 ps.

@@ -31,3 +31,9 @@ signoff-1,csc_top,sign-off,84224,18740,74405,2.0,,,,12,0,top-9; slack clocks ele
 route-5,csc_bank,GDS,26585,6535,7222,10.1,0.009,0,0.007,2,0,RTL freeze a59d68c; buffers that stand at ports held by dont_touch; outline fixed
 route-5,csc_miss,GDS,49345,13067,9374,5.7,0.003,0,0.003,0,0,RTL freeze a59d68c; buffers that stand at ports held by dont_touch; outline fixed
 top-10,csc_top,GDS,83819,18740,74423,1.5,0.062,0,0.009,24,0,RTL freeze a59d68c on route-5 views; band fixed at 83 um
+route-6,csc_bank,GDS,26857,6535,7250,,0.030,0,0.005,0,0,routability target 0.9 in global placement; 2 edges over after timing repair (4 at route-5)
+top-11,csc_top,GDS,,18740,74432,,0.061,0,0.009,18,0,on route-6 views; 30 edges over after timing repair
+top-12,csc_top,global route,,,,,,,,25,,trial on route-5 views: soft blockage over the gap beside the miss partition; 21 after repair; not kept
+top-13,csc_top,global route,,,,,,,,24,,trial: 100 congestion passes; router stops at pass 26 as at 30; 15 after repair; not kept
+top-14,csc_top,global route,,,,,,,,68,,trial on route-6 views: soft blockage over the band's lowest 25 um at the gap's mouth; 48 after repair; not kept
+top-15,csc_top,GDS,,18740,,,0.041,0,0.011,2,0,on route-6 views: soft blockages over the gap and its mouth; 7 edges over after timing repair

@@ -3,10 +3,13 @@ Sign-off of the bank partition
 ==============================
 
 The bank partition was judged by a whole run of ``signoff run
-signoff/csc_bank.toml`` at commit ``2cdf462`` on its routed DEF and GDS of
-run ``route-5`` (RTL freeze ``a59d68c``, layout settings of ``8df70a4``). It
-took 27 minutes on four threads and ended SIGNOFF PASS, with no item on the
-pending list.
+signoff/csc_bank.toml --record`` at commit ``eb63936`` on its routed DEF and
+GDS of run ``route-6`` (RTL freeze ``a59d68c``; global placement with a
+routability target of 0.9), into build/signoff_csc_bank. It took 28
+minutes on six threads and ended SIGNOFF PASS, with no item on the pending
+list, and wrote the bank's rows of ``runs/signoff.csv``. The run before it,
+at commit ``2cdf462`` on ``route-5``, also passed (setup +10.8 ps, hold
++6.8 ps).
 
 1. Verdict
 ==========
@@ -22,28 +25,28 @@ The lines below are the run's own, shortened.
    PASS  structure    7 of 7 items passed
    PASS  design       14 of 14 items passed
    PASS  lvs          7 of 7 items passed
-   PASS  crossings    2 of 2 items passed
    PASS  equiv        6 of 6 items passed
-   PASS  macros       7 of 7 items passed
-   PASS  electrical   13 of 13 items passed
    PASS  parasitics   3 of 3 items passed
-   PASS  corners      11 of 11 items passed
+   PASS  electrical   13 of 13 items passed
    PASS  slack        36 of 36 items passed
-   PASS  exceptions   3 of 3 items passed
-   PASS  constrained  19 of 19 items passed
-   PASS  clocks       10 of 10 items passed
-   PASS  sdc          20 of 20 items passed
+   PASS  corners      11 of 11 items passed
    PASS  routing      6 of 6 items passed
+   PASS  crossings    2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          20 of 20 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  coverage     3 of 3 items passed
    PASS  bench        15 of 15 items passed
    PASS  power        3 of 3 items passed
-   PASS  rtl          7 of 7 items passed
    PASS  ir           2 of 2 items passed
-   PASS  coverage     3 of 3 items passed
+   PASS  rtl          7 of 7 items passed
    PASS  gatesim      24 of 24 items passed
    PASS  drc          3 of 3 items passed
    PASS  mutants      2 of 2 items passed
-   PASS  record       19 of 19 items passed
-   SIGNOFF PASS csc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS csc_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 2. Figures
 ==========
@@ -53,28 +56,28 @@ The table gives the main figures of the run.
 =========================  ==============
 Figure                     Value
 =========================  ==============
-Setup slack, func, SS      +10.8 ps
-Hold slack, func, FF       +6.8 ps
-Hold slack, func, SS       +20.9 ps
-Clock latency, SS          242 ps
-Clock skew                 28.9 ps
-Port skew                  16.5 ps
-Clock slew                 21.4 ps
-Placed cells               26,585
+Setup slack, func, SS      +31.1 ps
+Hold slack, func, FF       +5.5 ps
+Hold slack, func, SS       +12.9 ps
+Clock latency, SS          248 ps
+Clock skew                 30.2 ps
+Port skew                  11.9 ps
+Clock slew                 21.0 ps
+Placed cells               26,857
 Registers                  6,535
-Cell area                  4,367 um2
+Cell area                  4,395 um2
 Die                        67.88 x 174.8 um, 11,865 um2
 Router violations          0
 Lines, branches covered    98.2%, 98.1%
 Mutants caught             27 of 30, 19 of 20 control
-Power (workload)           104.5 mW
+Power (workload)           104.6 mW
 Static IR drop             0.81% (5.7 mV)
 =========================  ==============
 
-3. Earlier run
-==============
+3. Earlier runs
+===============
 
-The run before it, at commit ``0fff8cf`` on the layout of the first rebuild
+A run at commit ``0fff8cf`` on the layout of the first rebuild
 at the freeze, failed ``electrical``: the port ``mreq_entry_credit[1]`` met an
 AND gate with no buffer. Setup repair after global routing had removed the
 buffer that stood at the port. The flow now holds every buffer that stands
@@ -86,7 +89,7 @@ cases of ``tb/csc_tb_cases_bank.sv`` were written for its survivors
 4. Not checked
 ==============
 
-The DRC deck ran on a sample of the die's windows, and 19,719 markers in
-rules that stock blocks also break were not judged. The memories have no
+The DRC deck ran on 36 of the die's 126 windows, and 19,099 markers in
+11 rules that stock blocks also break were not judged. The memories have no
 layout and a typical view only. The four mutant survivors are argued, not
 proved, to be invisible at the ports.

@@ -3,11 +3,13 @@ Sign-off of the miss engine
 ===========================
 
 The miss partition was judged by a whole run of ``signoff run
-signoff/csc_miss.toml`` at commit ``6603965`` on its routed DEF and GDS of
-run ``route-5`` (RTL freeze ``a59d68c``). It took 45 minutes on four
-threads. Every layout, timing and function check passed except the mutant
-check, whose general bar the testbench of that commit missed by two
-mutants. That miss stands in ``signoff/pending``, so the verdict is OPEN.
+signoff/csc_miss.toml --record`` at commit ``06bb2de`` on its routed DEF and
+GDS of run ``route-5`` (RTL freeze ``a59d68c``), into
+build/signoff_csc_miss. It took 40 minutes on six threads. Every check
+passed and the verdict is SIGNOFF PASS; the run wrote the miss partition's
+rows of ``runs/signoff.csv``. The earlier whole runs were OPEN on the
+mutant check at commit ``6603965`` (24 of 30 caught) and PASS at commit
+``d93ea91``.
 
 1. Verdict
 ==========
@@ -18,33 +20,33 @@ The lines below are the run's own, shortened.
 
    PASS  lock         2 of 2 items passed
    PASS  placement    4 of 4 items passed
-   PASS  grid         7 of 7 items passed
    PASS  size         2 of 2 items passed
+   PASS  grid         7 of 7 items passed
    PASS  structure    7 of 7 items passed
    PASS  design       14 of 14 items passed
    PASS  lvs          7 of 7 items passed
    PASS  equiv        6 of 6 items passed
    PASS  crossings    2 of 2 items passed
+   PASS  macros       7 of 7 items passed
    PASS  parasitics   3 of 3 items passed
    PASS  electrical   13 of 13 items passed
    PASS  slack        36 of 36 items passed
    PASS  corners      11 of 11 items passed
-   PASS  macros       7 of 7 items passed
    PASS  power        3 of 3 items passed
    PASS  rtl          6 of 6 items passed
    PASS  routing      6 of 6 items passed
+   PASS  bench        15 of 15 items passed
    PASS  ir           2 of 2 items passed
    PASS  coverage     3 of 3 items passed
-   PASS  bench        15 of 15 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
    PASS  exceptions   3 of 3 items passed
    PASS  clocks       10 of 10 items passed
    PASS  constrained  19 of 19 items passed
    PASS  sdc          20 of 20 items passed
-   PASS  drc          3 of 3 items passed
-   PASS  gatesim      24 of 24 items passed
-   OPEN  mutants      1 of 2 items passed      all: 80 % (at least 85), 24 of 30 caught
-   PASS  record       19 of 19 items passed
-   SIGNOFF OPEN csc_miss (not signed off): 27 passed; open: mutants
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS csc_miss: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 2. Figures
 ==========
@@ -68,6 +70,8 @@ Die                        117.18 x 118.10 um, 13,839 um2
 Utilisation (with taps)    70.3%
 Router violations          0
 Lines, branches covered    99.0%, 98.5%
+Mutants caught (all)       29 of 30 (bar 26)
+Mutants caught (control)   18 of 20 (bar 14)
 Power (workload)           37.4 mW
 Static IR drop             0.78% (5.4 mV)
 =========================  ==============
@@ -75,13 +79,12 @@ Static IR drop             0.78% (5.4 mV)
 3. Mutant survivors
 ===================
 
-The general draw left six survivors. Three change the write-back slots
-(``csc_miss_command.sv:104`` and ``:126``, and the command round-robin at
-``csc_miss_rr.sv:36``), one the engine-message credit count
-(``csc_miss_msg_credit.sv:28``), one the replay's second word
-(``csc_miss_replay.sv:348``) and one an unused message bit
-(``csc_miss_pipe.sv:779``). The store case ``resend_slot`` and cases aimed at
-the others were written after this run.
+Three survivors were left: ``send_second`` stuck at 1 in the replay
+(``csc_miss_replay.sv:348``), the reset of ``in_valid`` in bank 3's request
+buffer (``csc_miss_mreq_buffer.sv:61``, control) and slot 2's clock-gate
+enable without ``evict_write`` (``csc_miss_command.sv:96``, control). They
+are the ones that the record of mutants and tests argues, without a proof,
+to change nothing at the ports.
 
 4. Not checked
 ==============
