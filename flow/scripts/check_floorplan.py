@@ -464,7 +464,9 @@ def check_chains(report, target, design, outputs):
                     found.append(("PIN", pin))
                 elif inst != "PIN" and pin == "SI":
                     found.append((inst, pin))
-                elif inst != "PIN" and pin == "A" and re.match(r"(BUF|INV|HB)", components[inst][0]):
+                # Repair may drive a scan hop with a clock-class inverter
+                # (CKINVDC) as well as a plain buffer or inverter.
+                elif inst != "PIN" and pin == "A" and re.match(r"(BUF|INV|HB|CKINVDC)", components[inst][0]):
                     for out in outputs.get(components[inst][0], ()):
                         if (inst, out) in pin_net:
                             queue.append(pin_net[(inst, out)])
