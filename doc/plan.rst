@@ -994,9 +994,13 @@ Instance        Origin          Orientation  Note
 ==============  ==============  ===========  =========================================
 
 The band carries the traffic of all four banks to the hub and holds most of
-the top's cells. The 40.6 um between ``u_miss`` and ``u_bank2`` and the
-space below ``u_miss`` hold the rest of the top's logic and the
-backing-store interface.
+the top's cells. The 40.6 um gap between ``u_miss`` and ``u_bank2`` carries
+the miss partition's wires to banks 2 and 3. Global placement is kept out of
+the gap and out of a strip 25 um high on the band's floor from the gap's
+mouth to 30 um past the corner of ``u_bank2``, so that those wires turn east
+in rows without pins; repair buffers may still stand in both. The space
+below ``u_miss`` holds the backing-store interface and the rest of the top's
+logic.
 
 The ports are placed by script, each group on tracks of its layer (M4 on the
 west edge and on the notch's west edge, M5 on the south edge and on the

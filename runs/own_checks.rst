@@ -77,18 +77,16 @@ level's estimated power, every rail fed over its top supply layer. The top's
 worst drop is added to each partition's worst, a bound wherever the two
 lie. The shares are 2.0% for the top and 1.0% for each partition.
 
-2. Run checks-2
+2. Run checks-3
 ===============
 
-Run ``checks-2`` is one ``make checks`` (about 35 minutes beside other work)
-on the routed builds of the RTL freeze (``route-5`` and ``top-10``), which
-did not change while it ran. Every level was final, so clocks were
-propagated and every SPEF extracted. In that run the IR check took the bank
-from a sign-off report of an earlier layout, which it rejected, and fell back
-on its own estimate (1.89% on VSS), so the sum with the top failed at 3.39%.
-``make check-ir`` was run again once the bank's sign-off run of the same
-layout had ended, and took both partitions from their sign-off reports; the
-table gives that result.
+Run ``checks-3`` is one ``make checks`` (about 40 minutes, beside the top's
+whole sign-off run) on the routed builds ``route-6`` (bank), ``route-5``
+(miss) and ``top-15``, which did not change while it ran. Every level was
+final, so clocks were propagated and every SPEF extracted. The IR check
+took both partitions from their sign-off reports of the same layouts (bank
+at commit ``eb63936``, miss at ``06bb2de``) and estimated the top's own
+drop, since the top's sign-off run was still going.
 
 2.1 Results
 -----------
@@ -106,25 +104,43 @@ Four-state reset       RTL and netlists: 0 unknown samples of              none 
                        (200 each) and ``bs_evict_valid``,
                        ``bs_fill_credit`` (153 each)
 Flat timing, setup     func slow +15.5 ps, func fast +294.4 ps,            0 ps                    PASS
-                       shift slow +8,943.0 ps, shift fast +9,342.4 ps;
+                       shift slow +9,035.9 ps, shift fast +9,342.4 ps;
                        TNS 0 in every run
-Flat timing, hold      func and shift: slow +21.4 ps, fast +5.9 ps;        0 ps                    PASS
+Flat timing, hold      func and shift: slow +21.0 ps, fast +5.9 ps;        0 ps                    PASS
                        TNS 0; 0 loaded nets without parasitics
-SLVT share             14,834 of 239,504 cells, 6.2%                       28%                     PASS
-Utilization            bank 0.580, miss 0.620 (layouts 0.630, 0.697)       58%, 62% +- 1 point     PASS
+SLVT share             16,500 of 243,585 cells, 6.8%                       28%                     PASS
+Utilization            bank 0.580, miss 0.620 (layouts 0.633, 0.697)       58%, 62% +- 1 point     PASS
 Channels               ``u_bank0``-``u_bank1`` 10.02 um,                   12 um                   PASS
                        ``u_bank2``-``u_bank3`` 9.88 um
-Skew between levels    slow: -20.3 to -5.6 ps, fast: -10.6 to +2.1 ps      30 ps                   PASS
+Skew between levels    slow: -17.7 to +7.5 ps, fast: -12.8 to +6.5 ps      30 ps                   PASS
                        from the top's mean
-Cells                  239,504 cells, 43 memories                          405,000 cells, 43       PASS
-IR drop                VDD 1.76% + 0.80% = 2.56%, VSS 1.86% + 0.81% =      3% a rail               PASS
-                       2.67% (top and bank); top and miss 2.54% and 2.63%
+Cells                  243,585 cells (top 86,812, bank 26,857 x 4, miss    405,000 cells, 43       PASS
+                       49,345), 43 memories
+IR drop                VDD 1.76% + 0.80% = 2.56%, VSS 1.85% + 0.81% =      3% a rail               PASS
+                       2.66% (top and bank); top and miss 2.53% and 2.62%
 =====================  ==================================================  ======================  ======
 
-The top's drop is the own estimate at default activity, with each partition
-at its sign-off power. The partitions' drops are their sign-off figures.
+The top's drop in the table is the own estimate at default activity, with
+each partition at its sign-off power; the partitions' drops are their
+sign-off figures. Once the top's whole sign-off run of the same layout had
+ended (commit ``08cbdf0``), ``make check-ir`` was run again and took all
+three levels from their sign-off reports: top and bank VDD 1.81% + 0.80% =
+2.62%, VSS 1.90% + 0.81% = 2.71%; top and miss 2.59% and 2.67%. All pass.
+The worst flat setup and hold figures equal those of ``checks-2``: both
+paths lie inside ``u_miss`` (setup at ``u_replay.first_valid``, hold on the
+scan input of ``u_table.g_entry[3].value[4]``), whose layout did not
+change.
 
-2.2 Run checks-1
+2.2 Run checks-2
+----------------
+
+Run ``checks-2`` judged the builds of the RTL freeze (``route-5`` and
+``top-10``). Every check passed: flat setup +15.5 ps and hold +5.9 ps,
+SLVT 6.2% of 239,504 cells, skew within -20.3 to +2.1 ps, and IR 2.67% on
+VSS with the bank from its sign-off report (run again with ``make
+check-ir`` once that report was of the same layout).
+
+2.3 Run checks-1
 ----------------
 
 Run ``checks-1`` judged the builds before the RTL freeze (``route-4`` and
@@ -132,7 +148,7 @@ Run ``checks-1`` judged the builds before the RTL freeze (``route-4`` and
 6.7% of 239,612 cells, skew within -14.8 to +2.5 ps, and IR 2.67% on VSS
 with the bank from its sign-off report.
 
-2.3 Earlier runs
+2.4 Earlier runs
 ----------------
 
 Four earlier runs of the checks, on builds that the flow replaced while they

@@ -110,7 +110,7 @@ the extracted parasitics at both corners. Area counts cells and memories.
 ========  ==========  =======  ========  ======  =========  ====  ===================================
 Run       Level       WNS ps   Hold ps   Over    DRC        Util  Change
 ========  ==========  =======  ========  ======  =========  ====  ===================================
-route-1   both        no route                                    memories placed with ``-exact``
+route-1   both        none                                        memories placed with ``-exact``
 route-2   csc_bank    +29.1    -0.9      5       0          63%   tracks, hold margin 5 ps
 route-2   csc_miss    +13.6    +4.9      1       0          68%
 route-3   csc_bank    +38.2    +7.4      0       0          64%   tree, memory buffers, blockage,
@@ -124,7 +124,8 @@ route-5   csc_miss    +3.1     +2.7      0       0          70%   RTL freeze, ou
 route-6   csc_bank    +29.8    +5.4      0 (2)   0          64%   routability target 0.9
 ========  ==========  =======  ========  ======  =========  ====  ===================================
 
-The sign-off of the bank on ``route-4`` is in its own record. The hold
+In ``route-1`` (WNS ``none``) global routing stopped before the detailed
+router. The sign-off of the bank on ``route-4`` is in its own record. The hold
 buffers of ``route-4`` number 1,973 in the bank and 4,057 in the miss
 partition, most of them on scan hops, and the miss partition's utilization
 rose from 62% to 71% with them. A chain stitched in the order of the tree's

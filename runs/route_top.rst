@@ -103,8 +103,8 @@ capacity at the end of global routing.
 =======  ========  ==========  =======  =======  ========  =====  ==============================
 Run      Density   Band (um)   WNS ps   Hold ps  Overflow  DRC    Change
 =======  ========  ==========  =======  =======  ========  =====  ==============================
-top-2    0.65      58          no route          39,484           as placed
-top-3    0.45      83          no route          11,163           density
+top-2    0.65      58          none              39,484           as placed
+top-3    0.45      83          none              11,163           density
 top-4    0.45      83          +87.5    +0.8     56        836    crosstalk cure off
 top-5    0.45      83          +62.0    +10.2    33        0      notch pins, M8 and M9
 top-6    0.45      83          +73.5    +10.9    32        0      partition output buffers
@@ -116,7 +116,8 @@ top-11   0.45      83          +60.6    +9.2     18 (30)   0      route-6 bank v
 top-15   0.45      83          +41.2    +10.5    2 (7)     0      gap and mouth kept free
 =======  ========  ==========  =======  =======  ========  =====  ==============================
 
-From ``top-10`` on, the overflow is given at the end of the first global
+In ``top-2`` and ``top-3`` (WNS ``none``) routing stopped before the
+detailed router. From ``top-10`` on, the overflow is given at the end of the first global
 route, and in brackets after timing repair, which routes the repair's
 buffers again.
 

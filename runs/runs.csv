@@ -36,4 +36,11 @@ top-11,csc_top,GDS,,18740,74432,,0.061,0,0.009,18,0,on route-6 views; 30 edges o
 top-12,csc_top,global route,,,,,,,,25,,trial on route-5 views: soft blockage over the gap beside the miss partition; 21 after repair; not kept
 top-13,csc_top,global route,,,,,,,,24,,trial: 100 congestion passes; router stops at pass 26 as at 30; 15 after repair; not kept
 top-14,csc_top,global route,,,,,,,,68,,trial on route-6 views: soft blockage over the band's lowest 25 um at the gap's mouth; 48 after repair; not kept
-top-15,csc_top,GDS,,18740,,,0.041,0,0.011,2,0,on route-6 views: soft blockages over the gap and its mouth; 7 edges over after timing repair
+top-15,csc_top,GDS,86812,18740,74757,,0.041,0,0.011,2,0,on route-6 views: soft blockages over the gap and its mouth; 7 edges over after timing repair
+signoff-2,csc_bank,sign-off,26585,6535,7222,,0.011,0,0.007,2,0,route-5 at 2cdf462; SIGNOFF PASS
+signoff-2,csc_miss,sign-off,49345,13067,9374,,0.002,0,0.005,0,0,route-5 at 6603965; SIGNOFF OPEN on mutants (24 of 30)
+signoff-3,csc_miss,sign-off,49345,13067,9374,,0.002,0,0.005,0,0,route-5 at d93ea91; SIGNOFF PASS
+signoff-2,csc_top,sign-off,83819,18740,74423,,0.068,0,0.008,24,0,top-10 at 234356e; SIGNOFF FAIL on levels (miss report OPEN) and record
+signoff-4,csc_miss,sign-off,49345,13067,9374,,0.002,0,0.005,0,0,route-5 at 06bb2de with --record; SIGNOFF PASS
+signoff-3,csc_bank,sign-off,26857,6535,7250,,0.031,0,0.006,0,0,route-6 at eb63936 with --record; SIGNOFF PASS
+signoff-3,csc_top,sign-off,86812,18740,74757,,0.036,0,0.010,2,0,top-15 at 08cbdf0 with --record; SIGNOFF PASS (29 checks; levels read both partitions' PASS runs)

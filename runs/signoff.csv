@@ -33,3 +33,21 @@ csc_miss,setup_slack_ns,0.010571
 csc_miss,synth_cells,39146
 csc_miss,timed_endpoints,54548
 csc_miss,wire_length_um,346769
+csc_top,bench_cycles,5733
+csc_top,bench_hit_latency_cycles,9
+csc_top,bench_hit_ops_per_cycle,8
+csc_top,bench_workload_end_ns,4305.9
+csc_top,bench_workload_start_ns,2401.9
+csc_top,cell_area_um2,13176.2
+csc_top,core_area_um2,137163
+csc_top,die_area_um2,138764
+csc_top,excepted_endpoints,1478
+csc_top,exceptions,20
+csc_top,hold_slack_ns,0.009977
+csc_top,max_delays_ns,12.202
+csc_top,period_ns,0.952
+csc_top,power_mw,494.551
+csc_top,setup_slack_ns,0.036149
+csc_top,synth_cells,70501
+csc_top,timed_endpoints,79032
+csc_top,wire_length_um,1.11868e+06

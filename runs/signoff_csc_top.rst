@@ -2,28 +2,18 @@
 Sign-off of the top
 =====================
 
-The top was judged by a whole run of ``signoff run signoff/csc_top.toml
---record`` on its routed DEF and its GDS, which holds the four banks and
-the miss partition (run ``top-9`` of ``runs.csv``). The partitions entered
-through their routed LEF, their Liberty views of each corner and their
-GDS. Every layout and timing check that had ended when this record was
-written passed, among them slack at every mode and corner, clocks,
-electrical, routing and LVS. Structure, crossings, coverage and the
-gate-level runs failed, and each stands in ``signoff/pending``.
-
-The latest whole run, ``signoff run signoff/csc_top.toml -j 6`` at commit
-``234356e`` on the layout of run ``top-10`` (RTL freeze ``a59d68c``), took
-147 minutes, most of it in the DRC deck (288 of 1,440 windows sampled).
-It passed 28 checks: structure, crossings (every crossing listed), slack
-(setup +68.3 ps, hold +8.3 ps), clocks, electrical, routing, DRC, LVS, IR,
-power (493.4 mW), coverage, the bench, gate-level runs (24 of 24) and
-mutants (28 of 30, 20 of 20). ``levels`` stayed open, because the miss
-partition's report it read was the OPEN run of ``6603965``; the later miss
-run at ``d93ea91`` ended SIGNOFF PASS. ``record`` failed, since the run was
-made without ``--record`` and ``runs/signoff.csv`` has no row for the top;
-it is listed in ``signoff/pending``. The verdict was SIGNOFF FAIL.
-
-The record below is of the earlier run ``top-9``, before the RTL freeze.
+The top was judged by a whole run of ``signoff run signoff/csc_top.toml -j 6
+--record`` at commit ``08cbdf0``, into build/signoff_csc_top, on its routed
+DEF and GDS of run ``top-15`` (RTL freeze ``a59d68c``), which hold the four
+banks of ``route-6`` and the miss partition of ``route-5``. The partitions
+entered through their routed LEF, their Liberty views of each corner
+(each written in a session of its own from an SDC without driving cells)
+and their GDS. The run took 177 minutes, most of it in the DRC deck (288
+of 1,440 windows sampled), beside the project's own checks and a CI run.
+Every check passed and the verdict is SIGNOFF PASS; ``levels`` read the
+partitions' whole runs at commits ``eb63936`` (bank) and ``06bb2de``
+(miss), both SIGNOFF PASS. The run wrote the top's rows of
+``runs/signoff.csv``.
 
 1. Verdict
 ==========
@@ -32,50 +22,95 @@ The lines below are the run's own, shortened, in the order they ended.
 
 .. code-block:: text
 
+   PASS  lock         2 of 2 items passed
    PASS  size         2 of 2 items passed
    PASS  placement    4 of 4 items passed
-   FAIL  structure    5 of 6 items passed        unread_input: 87, first bs_fill_data[141]
-   PASS  grid         7 of 7 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  crossings    9 of 9 items passed
    PASS  equiv        6 of 6 items passed
-   ERROR coverage     1 of 2 items passed        test=output does not pass
+   PASS  grid         7 of 7 items passed
+   PASS  bench        16 of 16 items passed
    PASS  rtl          6 of 6 items passed
-   FAIL  crossings    2 of 3 items passed        unlisted/func: 6295 crossings
-   PASS  macros       11 of 11 items passed
-   OPEN  bench        15 of 16 items passed      run/test=output (pending)
+   PASS  parasitics   3 of 3 items passed
    PASS  electrical   13 of 13 items passed
    PASS  slack        42 of 42 items passed
    PASS  corners      11 of 11 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  macros       11 of 11 items passed
    PASS  power        4 of 4 items passed
+   PASS  routing      6 of 6 items passed
    PASS  lvs          7 of 7 items passed
    PASS  ir           2 of 2 items passed
    PASS  exceptions   3 of 3 items passed
    PASS  clocks       16 of 16 items passed
    PASS  constrained  19 of 19 items passed
    PASS  sdc          21 of 21 items passed
-   PASS  routing      6 of 6 items passed
-   OPEN  mutants      0 of 1 items passed        test=output does not pass (pending)
-   FAIL  gatesim      0 of 24 items passed       csc_subbank_outq.sv:99 from every start
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       2 of 2 items passed
+   PASS  goals        2 of 2 items passed
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS csc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The DRC deck and the check of the levels were still running after 75
-minutes when this record was written. The check of the levels cannot pass:
-both partitions' own runs ended FAIL on checks of the function group.
+2. Figures
+==========
 
-2. Causes
-=========
+The table gives the main figures of the run.
 
-The crossings check found the backing-store FIFOs, the reset
-synchronizers and the scan inputs without a ``[[crossing]]`` entry. The
-functional SDC takes setup off the scan inputs, so the check counts them
-as asynchronous there. Entries for each were written into
-``signoff/csc_top.toml`` after the run, from the drafts that the check left
-and the structure of ``csc_bsif``, and have not yet been through a run.
-The unread inputs start with the bits of the fill format beyond the fill
-register and belong to the top's RTL.
+=========================  ==============================================
+Figure                     Value
+=========================  ==============================================
+Setup slack, func, SS      +36.1 ps
+Hold slack, func, FF       +10.0 ps
+Hold slack, func, SS       +27.7 ps
+Setup slack, shift, SS     +7,052 ps
+Clock latency, SS          471 ps
+Clock skew                 34.2 ps
+Port skew                  15.4 ps
+Clock slew                 24.4 ps
+Placed cells (top)         86,812
+Registers (top)            18,740
+Cell area (top)            13,176 um2
+Die                        L inside 313.52 x 442.6 um (bounding box
+                           138,764 um2; the L is 111,657 um2)
+Router violations          0
+Lines, branches covered    98.9%, 98.6%
+Mutants caught             28 of 30 (bar 26), 20 of 20 control (bar 14)
+Hit throughput, latency    8 operations a cycle, 9 cycles
+Bench time (RTL)           36.2 s
+Power (workload)           494.6 mW
+Static IR drop             1.90% (13.3 mV)
+=========================  ==============================================
 
-3. Not checked
+3. Mutant survivors
+===================
+
+The two survivors are those that the record of mutants and tests lists
+without a test: a clock-gate cell's clock inverted inside the miss table
+(``csc_icg.sv:12``) and bit 0 of a sub-bank output queue's credit count
+inverted (``csc_subbank_outq.sv:67``). Both are argued, not proved, to
+change nothing at the ports.
+
+4. Earlier runs
+===============
+
+The whole run at commit ``234356e`` on ``top-10`` passed 28 checks (setup
++68.3 ps, hold +8.3 ps) but ended SIGNOFF FAIL: ``levels`` read a miss
+report that was OPEN, and ``record`` failed, since that run was made
+without ``--record``. The first whole run, on ``top-9`` before the RTL
+freeze, failed structure, crossings, coverage and the gate-level runs; the
+entries under ``[[crossing]]`` and ``[[allow]]`` and the RTL's fixes came
+from it.
+
+5. Not checked
 ==============
 
-Flat timing across the levels is not part of this run: the top is timed on
-the partitions' models, which carry the partitions' derates a second time
-(``runs/route_top.rst``). The memories have no layout and a typical view
-only.
+The DRC deck ran on 288 of the die's 1,440 windows, and 193,017 markers in
+16 rules that stock blocks also break were not judged. The memories have no
+layout and a typical view only. Flat timing across the levels is not part
+of this run; the project's own check ``checks-3`` measures it
+(``runs/own_checks.rst``). The crossing check did not search ``shift``
+mode, and the listed scan inputs' crossing stands with its reason, not
+verified.
