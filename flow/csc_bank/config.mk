@@ -54,7 +54,15 @@ export IO_PLACER_V         = M3 M5
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY_LB_ADDON = 0.20
+# Global placement's target density is the cells' share of the free area
+# plus this addon (0.674 at 0.20). With 0.20 the first global route was
+# clean, but timing repair's buffers, strung along the vertical read-data
+# columns 4 to 6 um east of the left memory column and west of the right
+# one, left 2 gcell edges one track over the adjusted capacity where those
+# columns pass the tag memories' top edge (x 15.4 and 54.2 um, y 104.9 um).
+# At 0.15 (0.653) the columns are spread a little wider and every global
+# route of the step, the repairs' too, ends with no overflow.
+export PLACE_DENSITY_LB_ADDON = 0.15
 # Global placement's own routing estimate read the top 1% of the bank at
 # 1.12 of its target and the vertical top 5% at 1.08, yet left the cells
 # unswollen, and global routing then overflowed on M3 and M5 beside the tag
