@@ -54,29 +54,85 @@ signoff-early: $(foreach level,$(LEVELS),signoff-early-$(level))
 # and the target fails if any step failed. Mutants are drawn once, at the
 # top, over the modules of every level, since the partitions are tested where
 # they stand.
+#
+# The steps run side by side where their inputs allow (CI_JOBS at once, each
+# with its own pinned thread count): the sign-off test runs one after the
+# other, each partition's flow and checks in a chain of their own, and the
+# top's layout once both partitions are routed. A step's output goes to its
+# log under CI_LOGS, and every log is printed at the end in a fixed order.
+CI_LOGS := build/ci-logs
+CI_JOBS ?= 5
+comma         := ,
+ci_tests_only := lock$(comma)design$(comma)bench$(comma)coverage
+
+# $(call ci_step,NAME,COMMAND)
+define ci_step
+	@mkdir -p $(CI_LOGS)
+	@echo "=== start $(1): $(2)"
+	@start=$$(date +%s); \
+	if ( $(2) ) > $(CI_LOGS)/$(1).log 2>&1; then state=done; \
+	else state=FAILED; echo "$(2)" > $(CI_LOGS)/$(1).fail; fi; \
+	echo "=== $$state $(1) in $$(( $$(date +%s) - start )) s"
+endef
+
+ci_tests = $(addprefix tests-,$(LEVELS)) mutants
+ci_flow  = libs $(foreach level,$(LEVELS),$(addsuffix -$(level),synth place final routed early equiv)) floorplan
+ci_steps = $(ci_tests) $(ci_flow)
+
+# Sign-off test runs, one at a time
+ci-tests-csc_bank:
+	$(call ci_step,tests-csc_bank,signoff run signoff/csc_bank.toml -j 4 --only $(ci_tests_only) --out build/ci/csc_bank)
+ci-tests-csc_miss: ci-tests-csc_bank
+	$(call ci_step,tests-csc_miss,signoff run signoff/csc_miss.toml -j 4 --only $(ci_tests_only) --out build/ci/csc_miss)
+ci-tests-csc_top: ci-tests-csc_miss
+	$(call ci_step,tests-csc_top,signoff run signoff/csc_top.toml -j 4 --only $(ci_tests_only) --out build/ci/csc_top)
+ci-mutants: ci-tests-csc_top
+	$(call ci_step,mutants,signoff run signoff/csc_top.toml -j 6 --only mutants --out build/ci/csc_top_mutants)
+
+# The unpacked Liberty files are shared by every level's synthesis
+ci-libs:
+	$(call ci_step,libs,$(MAKE) --no-print-directory $(SYNTH_LIBERTY))
+
+# Each level's flow and the checks of its results
+define ci_level
+ci-synth-$(1): ci-libs
+	$$(call ci_step,synth-$(1),$$(MAKE) --no-print-directory synth-$(1))
+ci-place-$(1): ci-synth-$(1) $(if $(filter csc_top,$(1)),$(addprefix ci-final-,$(FLOW_PARTITIONS)))
+	$$(call ci_step,place-$(1),$$(MAKE) --no-print-directory place-$(1))
+ci-final-$(1): ci-place-$(1)
+	$$(call ci_step,final-$(1),$$(MAKE) --no-print-directory final-$(1))
+ci-routed-$(1): ci-final-$(1)
+	$$(call ci_step,routed-$(1),$$(MAKE) --no-print-directory check-routed-$(1))
+ci-early-$(1): ci-place-$(1)
+	$$(call ci_step,early-$(1),$$(MAKE) --no-print-directory signoff-early-$(1))
+ci-equiv-$(1): ci-final-$(1)
+	$$(call ci_step,equiv-$(1),$$(MAKE) --no-print-directory equiv-$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call ci_level,$(level))))
+
+ci-floorplan: $(addprefix ci-place-,$(LEVELS))
+	$(call ci_step,floorplan,$(MAKE) --no-print-directory check-floorplan)
 
 ci:
-	@failed=(); \
-	step() { echo "=== $$*"; "$$@" || failed+=("$$*"); }; \
-	for level in $(LEVELS); do \
-	    step signoff run signoff/$$level.toml -j 4 --only lock,design,bench,coverage --out build/ci/$$level; \
-	done; \
-	step signoff run signoff/csc_top.toml -j 6 --only mutants --out build/ci/csc_top_mutants; \
-	for level in $(LEVELS); do \
-	    step $(MAKE) --no-print-directory synth-$$level; \
-	    step $(MAKE) --no-print-directory place-$$level; \
-	    step $(MAKE) --no-print-directory final-$$level; \
-	    step $(MAKE) --no-print-directory check-routed-$$level; \
-	    step $(MAKE) --no-print-directory signoff-early-$$level; \
-	    step $(MAKE) --no-print-directory equiv-$$level; \
-	done; \
-	step $(MAKE) --no-print-directory check-floorplan; \
-	if [ $${#failed[@]} -ne 0 ]; then \
-	    printf 'CI FAIL: %s\n' "$${failed[@]}"; \
+	rm -rf $(CI_LOGS)
+	@$(MAKE) --no-print-directory -j$(CI_JOBS) $(addprefix ci-,$(filter-out tests-% mutants,$(ci_steps))) $(addprefix ci-,$(ci_tests))
+	@$(MAKE) --no-print-directory ci-report
+
+# Prints every step's log in a fixed order and fails if a step failed or
+# left no log.
+ci-report:
+	@for name in $(ci_steps); do \
+	    echo "=== log of $$name"; \
+	    cat $(CI_LOGS)/$$name.log 2> /dev/null || { echo "no log: step $$name did not run"; touch $(CI_LOGS)/$$name.fail; }; \
+	done
+	@failed=$$(find $(CI_LOGS) -name '*.fail' -printf '%f\n' | sed 's/\.fail$$//' | sort | tr '\n' ' '); \
+	if [ -n "$$failed" ]; then \
+	    echo "CI FAIL: $$failed"; \
 	    exit 1; \
 	fi; \
 	echo "CI PASS"
-.PHONY: ci
+
+.PHONY: ci ci-report ci-floorplan $(addprefix ci-,$(ci_steps))
 
 # ----------------------------------------------------------------------------
 # Routed levels: router errors, open nets and slack
