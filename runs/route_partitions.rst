@@ -122,6 +122,7 @@ route-4   csc_miss    +9.0     +6.4      0       0          71%
 route-5   csc_bank    +8.9     +7.2      2       0          64%   RTL freeze, outlines fixed
 route-5   csc_miss    +3.1     +2.7      0       0          70%   RTL freeze, outlines fixed
 route-6   csc_bank    +29.8    +5.4      0 (2)   0          64%   routability target 0.9
+route-7   csc_bank    +19.0    +2.9      0 (0)   0          64%   density addon 0.15
 ========  ==========  =======  ========  ======  =========  ====  ===================================
 
 In ``route-1`` (WNS ``none``) global routing stopped before the detailed
@@ -150,3 +151,35 @@ routing still leaves 2 gcell edges one track over the adjusted capacity
 figure in brackets in the table; the detailed router routed them with no
 violation. Routed setup slack rose from +8.9 to +29.8 ps; hold fell from
 +7.2 to +5.4 ps. The miss partition was left as it was.
+
+8. Density of the bank
+======================
+
+The 2 edges left after timing repair in ``route-6`` lie on the bank's
+vertical read-data columns, 4 to 6 um east of the left memory column and
+west of the right one. There the sub-banks' read-data and way-select
+logic lines up beside the memories' pins, and the nets on the two edges
+are the memories' read data, the tag memory's address and the repair's
+buffers on nets that run 40 to 60 um north and south within the column
+(read from the congestion report and the global route's database of
+``route-6``). Two placements were tried from the floorplan, each judged at
+global route:
+
+==========================================  ==================  ==============  =========
+Trial                                       Overflow, first     After repair    GR WNS ps
+==========================================  ==================  ==============  =========
+routability target 0.85 in place of 0.9     0                   1 edge          +2.1
+density addon 0.15 in place of 0.20         0                   0               +1.9
+==========================================  ==================  ==============  =========
+
+A full global route again of the repaired ``route-6`` database, with 50
+passes, left the same 2 edges, so the cause lies in the placement, not in
+the router's passes. With the target density at 0.653 in place of 0.674
+(``PLACE_DENSITY_LB_ADDON`` 0.15, run ``route-7``) the columns are spread
+a little wider, and the first global route and the routes after repair
+design, repair timing and power recovery all end with no overflow. The
+tightest area reads 113% of what detailed routing can fill (was 115%), on
+7.6% of the bank (was 8.0%). Routed setup slack fell from +29.8 to
++19.0 ps and hold from +5.4 to +2.9 ps; the router's violations and open
+nets stay at 0. The bank's whole sign-off run on ``route-7`` is in
+``runs/signoff.csv``.

@@ -114,6 +114,7 @@ top-9    0.45      83          +56.0    +8.7     12        0      top scan enabl
 top-10   0.45      83          +62.0    +8.8     24 (15)   0      RTL freeze, route-5 views
 top-11   0.45      83          +60.6    +9.2     18 (30)   0      route-6 bank views
 top-15   0.45      83          +41.2    +10.5    2 (7)     0      gap and mouth kept free
+top-16   0.45      83          +49.7    +10.2    2 (2)     0      route-7 bank views
 =======  ========  ==========  =======  =======  ========  =====  ==============================
 
 In ``top-2`` and ``top-3`` (WNS ``none``) routing stopped before the
@@ -161,3 +162,54 @@ a lane order that spreads the south-east lanes over the band's height, or
 the miss partition's east pins moved to its north edge, would be the next
 step. Setup slack fell from +60.6 to +41.2 ps and hold rose from +9.2 to
 +10.5 ps.
+
+8. The corner of the south-east banks
+=====================================
+
+The first global route of ``top-15`` and ``top-16`` leaves its edges on
+the gcell column at ``u_bank2``'s north-west corner (x 162.45 to 163.59 um,
+y 179.6 to 181.8 um), one track over the adjusted capacity, where the
+lowest gcell row is half over the partition and has 12 tracks. A count of
+the global route's guides in the database of ``top-15`` gives the cause:
+658 nets cross the line x = 162.9 um on M2, M4 and M6 between the band's
+south edge (y 179.8 um) and y 196 um, which is about what those 28 gcell
+rows hold at 24 to 28 tracks each. 600 of them are the south-east banks'
+nets to the miss partition and their repair buffers: they leave the
+banks' north pins, run west along the band's lowest rows and turn south
+into the gap beside the miss partition, so that every one of them passes
+the corner. The router ends its passes once each edge left has free
+tracks beyond the adjusted capacity, and these nets then stay in the
+lowest rows.
+
+Trials, each judged at global route. The first four routed the databases
+of ``top-15`` again: the first column from its clock tree (the first
+route), the second from its repaired global route. The last two ran from
+the floorplan on the ``route-6`` views, and the second column is the
+flow's route after repair.
+
+=================================================  ===============  ===============
+Trial                                              First route      After repair
+=================================================  ===============  ===============
+``top-15`` as built                                2 edges          7 edges
+global route again with 50 passes                                   3 edges
+no timing weight on nets (critical nets 0%)        2 edges          1 edge
+``-keep_to_tracks``                                2 edges          3 edges
+region adjustment of M2 0.15 over the strip                         8 edges
+``top-17``: rows cut over the band's lowest 4 um   5 edges          7 edges
+east of the miss partition
+``top-18``: the same over 8 um                     1 edge           6 edges
+=================================================  ===============  ===============
+
+A region adjustment takes capacity away on top of the layer's own (a
+region at M2's own 0.25 gave 23 edges), so it can only add overflow. A
+hard placement blockage over the lowest rows first stopped detailed
+placement (DPL-0033), since the rows' tap and edge cells lay under it;
+the rows were then cut instead. With them free of cells, the repair
+buffers moved up, but the nets still took the lowest rows at the corner.
+None of the trials was kept. With the bank of ``route-7`` (``top-16``) the first route again ends
+with 2 edges at the corner, and the routes after repair end with 2 edges
+at x 200.6 um, y 256 um, below the notch's floor where the fabric ports
+enter; the detailed router routed all of them with no violation. The
+overflow is open: the floorplan is frozen, and moving the miss
+partition's east pins to its north edge would still bring these nets past
+the same corner, along the band.

@@ -44,3 +44,9 @@ signoff-2,csc_top,sign-off,83819,18740,74423,,0.068,0,0.008,24,0,top-10 at 23435
 signoff-4,csc_miss,sign-off,49345,13067,9374,,0.002,0,0.005,0,0,route-5 at 06bb2de with --record; SIGNOFF PASS
 signoff-3,csc_bank,sign-off,26857,6535,7250,,0.031,0,0.006,0,0,route-6 at eb63936 with --record; SIGNOFF PASS
 signoff-3,csc_top,sign-off,86812,18740,74757,,0.036,0,0.010,2,0,top-15 at 08cbdf0 with --record; SIGNOFF PASS (29 checks; levels read both partitions' PASS runs)
+route-7t,csc_bank,global route,,,,,0.002,,,0,,trial: routability target 0.85 in place of 0.9; 1 edge over after timing repair; not kept
+route-7,csc_bank,GDS,27349,6535,7283,,0.019,0,0.003,0,0,density addon 0.15 in global placement; no overflow after any repair
+top-17,csc_top,global route,,,,,,,,5,,trial on route-6 views: rows cut over the band's lowest 4 um east of the miss partition; 7 after repair; not kept
+top-18,csc_top,global route,,,,,,,,1,,trial on route-6 views: rows cut over the band's lowest 8 um east of the miss partition; 6 after repair; not kept
+top-16,csc_top,GDS,,18740,74552,,0.050,0,0.010,2,0,on route-7 views; 2 edges over after timing repair (7 in top-15)
+signoff-4,csc_bank,sign-off,27349,6535,7283,,0.019,0,0.008,0,0,route-7 at 0b3e0bc with --record; SIGNOFF PASS

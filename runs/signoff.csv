@@ -4,18 +4,18 @@ csc_bank,bench_hit_latency_cycles,9
 csc_bank,bench_hit_ops_per_cycle,8
 csc_bank,bench_workload_end_ns,4305.9
 csc_bank,bench_workload_start_ns,2401.9
-csc_bank,cell_area_um2,4394.67
+csc_bank,cell_area_um2,4427.07
 csc_bank,core_area_um2,7779.38
 csc_bank,die_area_um2,11865.4
 csc_bank,excepted_endpoints,4
 csc_bank,exceptions,4
-csc_bank,hold_slack_ns,0.005547
+csc_bank,hold_slack_ns,0.007561
 csc_bank,period_ns,0.952
-csc_bank,power_mw,104.605
-csc_bank,setup_slack_ns,0.03114
+csc_bank,power_mw,104.487
+csc_bank,setup_slack_ns,0.018638
 csc_bank,synth_cells,20297
 csc_bank,timed_endpoints,28308
-csc_bank,wire_length_um,270156
+csc_bank,wire_length_um,269713
 csc_miss,bench_cycles,5733
 csc_miss,bench_hit_latency_cycles,9
 csc_miss,bench_hit_ops_per_cycle,8
