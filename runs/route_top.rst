@@ -170,14 +170,18 @@ The first global route of ``top-15`` and ``top-16`` leaves its edges on
 the gcell column at ``u_bank2``'s north-west corner (x 162.45 to 163.59 um,
 y 179.6 to 181.8 um), one track over the adjusted capacity, where the
 lowest gcell row is half over the partition and has 12 tracks. A count of
-the global route's guides in the database of ``top-15`` gives the cause:
-658 nets cross the line x = 162.9 um on M2, M4 and M6 between the band's
-south edge (y 179.8 um) and y 196 um, which is about what those 28 gcell
-rows hold at 24 to 28 tracks each. 600 of them are the south-east banks'
-nets to the miss partition and their repair buffers: they leave the
+the global route's guides (``flow/scripts/count_crossings.tcl`` on the
+database of ``top-15``) gives the cause: 658 nets cross the line
+x = 162.9 um on M2, M4 and M6 between the band's south edge (y 179.8 um)
+and y 196 um, which is about what those 28 gcell rows hold at 24 to 28
+tracks each. 152 of them join a south-east bank, 51 the miss partition and
+52 both; 403 join top cells only. Of those, 386 end on a repair buffer and
+244 join a cell in the band east of the corner to one in the gap beside
+the miss partition (sorted by cell name and place with a scratch script
+that was not kept). The wires leave the
 banks' north pins, run west along the band's lowest rows and turn south
-into the gap beside the miss partition, so that every one of them passes
-the corner. The router ends its passes once each edge left has free
+into the gap, so that every one of them passes the corner (657 such nets
+in ``top-16``). The router ends its passes once each edge left has free
 tracks beyond the adjusted capacity, and these nets then stay in the
 lowest rows.
 
