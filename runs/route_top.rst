@@ -170,7 +170,7 @@ The first global route of ``top-15`` and ``top-16`` leaves its edges on
 the gcell column at ``u_bank2``'s north-west corner (x 162.45 to 163.59 um,
 y 179.6 to 181.8 um), one track over the adjusted capacity, where the
 lowest gcell row is half over the partition and has 12 tracks. A count of
-the global route's guides (``flow/scripts/count_crossings.tcl`` on the
+the global route's guides (``flow/checks/count_crossings.tcl`` on the
 database of ``top-15``) gives the cause: 658 nets cross the line
 x = 162.9 um on M2, M4 and M6 between the band's south edge (y 179.8 um)
 and y 196 um, which is about what those 28 gcell rows hold at 24 to 28

@@ -7,7 +7,7 @@
 # they join. Used for the corner of the south-east banks (runs/route_top.rst,
 # section 8):
 #   CROSS_DB=.../5_1_grt.odb CROSS_X=162.9 CROSS_Y0=179.8 CROSS_Y1=196 \
-#   CROSS_LAYERS="M2 M4 M6" <layout tool> -exit flow/scripts/count_crossings.tcl
+#   CROSS_LAYERS="M2 M4 M6" <layout tool> -exit flow/checks/count_crossings.tcl
 
 read_db $::env(CROSS_DB)
 set block [ord::get_db_block]
