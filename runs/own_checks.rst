@@ -77,8 +77,61 @@ level's estimated power, every rail fed over its top supply layer. The top's
 worst drop is added to each partition's worst, a bound wherever the two
 lie. The shares are 2.0% for the top and 1.0% for each partition.
 
-2. Run checks-3
+2. Run checks-4
 ===============
+
+Run ``checks-4`` is one ``make checks`` (35 minutes, beside the top's whole
+sign-off run) on the routed builds ``route-7`` (bank), ``route-5`` (miss)
+and ``top-16``, which did not change while it ran. Every level was final,
+so clocks were propagated and every SPEF extracted. The IR check took both
+partitions from their sign-off reports of the same layouts (bank at commit
+``0b3e0bc``, miss at ``06bb2de``) and estimated the top's own drop, since
+the top's sign-off run was still going.
+
+2.1 Results
+-----------
+
+The table gives the figure of each check.
+
+=====================  ==================================================  ======================  ======
+Check                  Figure                                              Limit                   Result
+=====================  ==================================================  ======================  ======
+Scan shift             13 chains at the top (8,619, 8,620, 1,495 and       every bit as shifted    PASS
+                       3,267 to 6,534 flops), 2 in each partition;
+                       57,941 of 57,941 scan flops on chains
+Four-state reset       RTL and netlists: 0 unknown samples of              none unknown            PASS
+                       ``ing_ready``, ``fab_credit``, ``elig_valid``
+                       (200 each) and ``bs_evict_valid``,
+                       ``bs_fill_credit`` (153 each)
+Flat timing, setup     func slow +15.5 ps, func fast +294.4 ps,            0 ps                    PASS
+                       shift slow +9,028.4 ps, shift fast +9,342.4 ps;
+                       TNS 0 in every run
+Flat timing, hold      func and shift: slow +20.3 ps, fast +5.9 ps;        0 ps                    PASS
+                       TNS 0; 0 loaded nets without parasitics
+SLVT share             15,594 of 244,791 cells, 6.4%                       28%                     PASS
+Utilization            bank 0.580, miss 0.620 (layouts 0.636, 0.697)       58%, 62% +- 1 point     PASS
+Channels               ``u_bank0``-``u_bank1`` 10.02 um,                   12 um                   PASS
+                       ``u_bank2``-``u_bank3`` 9.88 um
+Skew between levels    slow: -14.1 to +11.0 ps, fast: -5.5 to +9.9 ps      30 ps                   PASS
+                       from the top's mean
+Cells                  244,791 cells (top 86,050, bank 27,349 x 4, miss    405,000 cells, 43       PASS
+                       49,345), 43 memories
+IR drop                VDD 1.77% + 0.80% = 2.57%, VSS 1.99% + 0.81% =      3% a rail               PASS
+                       2.80% (top and bank); top and miss 2.54% and 2.76%
+=====================  ==================================================  ======================  ======
+
+The top's drop in the table is the own estimate at default activity, with
+each partition at its sign-off power; the partitions' drops are their
+sign-off figures. Once the top's whole sign-off run of the same layout had
+ended (commit ``0b3e0bc``), ``make check-ir`` was run again and took all
+three levels from their sign-off reports: top and bank VDD 1.81% + 0.80% =
+2.62%, VSS 1.90% + 0.81% = 2.71%; top and miss 2.59% and 2.67%. All pass.
+The worst flat setup and hold figures equal those of ``checks-3``: both
+paths lie inside ``u_miss``, whose layout did not change. The own estimate
+of the top's VSS drop, 1.99%, lies just under the top's share of 2.0%.
+
+2.2 Run checks-3
+----------------
 
 Run ``checks-3`` is one ``make checks`` (about 40 minutes, beside the top's
 whole sign-off run) on the routed builds ``route-6`` (bank), ``route-5``
@@ -86,12 +139,8 @@ whole sign-off run) on the routed builds ``route-6`` (bank), ``route-5``
 final, so clocks were propagated and every SPEF extracted. The IR check
 took both partitions from their sign-off reports of the same layouts (bank
 at commit ``eb63936``, miss at ``06bb2de``) and estimated the top's own
-drop, since the top's sign-off run was still going.
-
-2.1 Results
------------
-
-The table gives the figure of each check.
+drop, since the top's sign-off run was still going. The table gives the
+figure of each check.
 
 =====================  ==================================================  ======================  ======
 Check                  Figure                                              Limit                   Result
@@ -131,7 +180,7 @@ paths lie inside ``u_miss`` (setup at ``u_replay.first_valid``, hold on the
 scan input of ``u_table.g_entry[3].value[4]``), whose layout did not
 change.
 
-2.2 Run checks-2
+2.3 Run checks-2
 ----------------
 
 Run ``checks-2`` judged the builds of the RTL freeze (``route-5`` and
@@ -140,7 +189,7 @@ SLVT 6.2% of 239,504 cells, skew within -20.3 to +2.1 ps, and IR 2.67% on
 VSS with the bank from its sign-off report (run again with ``make
 check-ir`` once that report was of the same layout).
 
-2.3 Run checks-1
+2.4 Run checks-1
 ----------------
 
 Run ``checks-1`` judged the builds before the RTL freeze (``route-4`` and
@@ -148,7 +197,7 @@ Run ``checks-1`` judged the builds before the RTL freeze (``route-4`` and
 6.7% of 239,612 cells, skew within -14.8 to +2.5 ps, and IR 2.67% on VSS
 with the bank from its sign-off report.
 
-2.4 Earlier runs
+2.5 Earlier runs
 ----------------
 
 Four earlier runs of the checks, on builds that the flow replaced while they

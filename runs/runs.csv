@@ -48,5 +48,6 @@ route-7t,csc_bank,global route,,,,,0.002,,,0,,trial: routability target 0.85 in 
 route-7,csc_bank,GDS,27349,6535,7283,,0.019,0,0.003,0,0,density addon 0.15 in global placement; no overflow after any repair
 top-17,csc_top,global route,,,,,,,,5,,trial on route-6 views: rows cut over the band's lowest 4 um east of the miss partition; 7 after repair; not kept
 top-18,csc_top,global route,,,,,,,,1,,trial on route-6 views: rows cut over the band's lowest 8 um east of the miss partition; 6 after repair; not kept
-top-16,csc_top,GDS,,18740,74552,,0.050,0,0.010,2,0,on route-7 views; 2 edges over after timing repair (7 in top-15)
+top-16,csc_top,GDS,86050,18740,74552,,0.050,0,0.010,2,0,on route-7 views; 2 edges over after timing repair (7 in top-15)
 signoff-4,csc_bank,sign-off,27349,6535,7283,,0.019,0,0.008,0,0,route-7 at 0b3e0bc with --record; SIGNOFF PASS
+signoff-4,csc_top,sign-off,86050,18740,74552,,0.054,0,0.010,2,0,top-16 at 0b3e0bc with --record; SIGNOFF PASS (29 checks; levels read the bank's route-7 and the miss partition's route-5 PASS runs)

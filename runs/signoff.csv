@@ -4,18 +4,18 @@ csc_bank,bench_hit_latency_cycles,9
 csc_bank,bench_hit_ops_per_cycle,8
 csc_bank,bench_workload_end_ns,4305.9
 csc_bank,bench_workload_start_ns,2401.9
-csc_bank,cell_area_um2,4427.07
+csc_bank,cell_area_um2,4394.67
 csc_bank,core_area_um2,7779.38
 csc_bank,die_area_um2,11865.4
 csc_bank,excepted_endpoints,4
 csc_bank,exceptions,4
-csc_bank,hold_slack_ns,0.007561
+csc_bank,hold_slack_ns,0.005547
 csc_bank,period_ns,0.952
-csc_bank,power_mw,104.487
-csc_bank,setup_slack_ns,0.018638
+csc_bank,power_mw,104.605
+csc_bank,setup_slack_ns,0.03114
 csc_bank,synth_cells,20297
 csc_bank,timed_endpoints,28308
-csc_bank,wire_length_um,269713
+csc_bank,wire_length_um,270156
 csc_miss,bench_cycles,5733
 csc_miss,bench_hit_latency_cycles,9
 csc_miss,bench_hit_ops_per_cycle,8
@@ -38,16 +38,16 @@ csc_top,bench_hit_latency_cycles,9
 csc_top,bench_hit_ops_per_cycle,8
 csc_top,bench_workload_end_ns,4305.9
 csc_top,bench_workload_start_ns,2401.9
-csc_top,cell_area_um2,13176.2
+csc_top,cell_area_um2,12970.8
 csc_top,core_area_um2,137163
 csc_top,die_area_um2,138764
 csc_top,excepted_endpoints,1478
 csc_top,exceptions,20
-csc_top,hold_slack_ns,0.009977
+csc_top,hold_slack_ns,0.010307
 csc_top,max_delays_ns,12.202
 csc_top,period_ns,0.952
-csc_top,power_mw,494.551
-csc_top,setup_slack_ns,0.036149
+csc_top,power_mw,494.616
+csc_top,setup_slack_ns,0.05388
 csc_top,synth_cells,70501
 csc_top,timed_endpoints,79032
-csc_top,wire_length_um,1.11868e+06
+csc_top,wire_length_um,1.11569e+06

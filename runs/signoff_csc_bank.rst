@@ -3,13 +3,14 @@ Sign-off of the bank partition
 ==============================
 
 The bank partition was judged by a whole run of ``signoff run
-signoff/csc_bank.toml --record`` at commit ``eb63936`` on its routed DEF and
-GDS of run ``route-6`` (RTL freeze ``a59d68c``; global placement with a
-routability target of 0.9), into build/signoff_csc_bank. It took 28
-minutes on six threads and ended SIGNOFF PASS, with no item on the pending
-list, and wrote the bank's rows of ``runs/signoff.csv``. The run before it,
-at commit ``2cdf462`` on ``route-5``, also passed (setup +10.8 ps, hold
-+6.8 ps).
+signoff/csc_bank.toml --record`` at commit ``0b3e0bc`` on its routed DEF and
+GDS of run ``route-7`` (RTL freeze ``a59d68c``; global placement at a
+density addon of 0.15), into build/signoff_csc_bank. It took 29 minutes on
+six threads, beside a CI run, and ended SIGNOFF PASS, with no item on the
+pending list, and wrote the bank's rows of ``runs/signoff.csv``. The run
+before it, at commit ``eb63936`` on ``route-6``, also passed (setup
++31.1 ps, hold +5.5 ps), and so did the one at commit ``2cdf462`` on
+``route-5`` (setup +10.8 ps, hold +6.8 ps).
 
 1. Verdict
 ==========
@@ -18,33 +19,39 @@ The lines below are the run's own, shortened.
 
 .. code-block:: text
 
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed
+   N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed
    PASS  grid         7 of 7 items passed
    PASS  size         2 of 2 items passed
    PASS  structure    7 of 7 items passed
    PASS  design       14 of 14 items passed
    PASS  lvs          7 of 7 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  crossings    2 of 2 items passed
    PASS  equiv        6 of 6 items passed
    PASS  parasitics   3 of 3 items passed
    PASS  electrical   13 of 13 items passed
    PASS  slack        36 of 36 items passed
    PASS  corners      11 of 11 items passed
    PASS  routing      6 of 6 items passed
-   PASS  crossings    2 of 2 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  power        3 of 3 items passed
+   PASS  bench        15 of 15 items passed
    PASS  exceptions   3 of 3 items passed
    PASS  clocks       10 of 10 items passed
    PASS  constrained  19 of 19 items passed
    PASS  sdc          20 of 20 items passed
-   PASS  macros       7 of 7 items passed
-   PASS  coverage     3 of 3 items passed
-   PASS  bench        15 of 15 items passed
-   PASS  power        3 of 3 items passed
    PASS  ir           2 of 2 items passed
    PASS  rtl          7 of 7 items passed
    PASS  gatesim      24 of 24 items passed
    PASS  drc          3 of 3 items passed
    PASS  mutants      2 of 2 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS csc_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
@@ -56,21 +63,21 @@ The table gives the main figures of the run.
 =========================  ==============
 Figure                     Value
 =========================  ==============
-Setup slack, func, SS      +31.1 ps
-Hold slack, func, FF       +5.5 ps
-Hold slack, func, SS       +12.9 ps
+Setup slack, func, SS      +18.6 ps
+Hold slack, func, FF       +7.6 ps
+Hold slack, func, SS       +20.3 ps
 Clock latency, SS          248 ps
-Clock skew                 30.2 ps
-Port skew                  11.9 ps
-Clock slew                 21.0 ps
-Placed cells               26,857
+Clock skew                 24.9 ps
+Port skew                  15.9 ps
+Clock slew                 20.6 ps
+Placed cells               27,349
 Registers                  6,535
-Cell area                  4,395 um2
+Cell area                  4,427 um2
 Die                        67.88 x 174.8 um, 11,865 um2
 Router violations          0
 Lines, branches covered    98.2%, 98.1%
 Mutants caught             27 of 30, 19 of 20 control
-Power (workload)           104.6 mW
+Power (workload)           104.5 mW
 Static IR drop             0.81% (5.7 mV)
 =========================  ==============
 
