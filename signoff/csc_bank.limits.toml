@@ -34,3 +34,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze from 58% utilization of the base netlist
+# (67.88 x 174.8 um = 11,865.4 um2); the drop keeps it, at about 63%.
+[[goal]]
+figure = "die_area_um2"
+max = 11870

@@ -34,3 +34,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze from 62% utilization
+# (117.18 x 118.10 um, 13,839.2 um2 as measured).
+[[goal]]
+figure = "die_area_um2"
+max = 13845

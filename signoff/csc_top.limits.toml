@@ -103,3 +103,9 @@ min = 8.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 10
+
+# Outline fixed at RTL freeze from the partition footprints and channels:
+# an L inside 313.52 x 442.6 um, whose bounding box is 138,764 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 138770
