@@ -36,8 +36,8 @@ pnr_session = $(call pnr_make,$(1)) CORNER=$(3) vars && \
 # ----------------------------------------------------------------------------
 # Netlist and SDC into the flow
 # ----------------------------------------------------------------------------
-# A new netlist, SDC, setting or floorplan and placement script starts the
-# level afresh. The hooks of the clock tree and later steps only take the
+# A new netlist, SDC, setting (the partitions' common settings included) or
+# floorplan and placement script starts the level afresh. The hooks of the clock tree and later steps only take the
 # level back to its placed database (pnr_late_hooks, used by flow.mk).
 pnr_late_hooks = $(addprefix flow/scripts/,clock_memories.tcl clock_repair.tcl final_timing.tcl)
 pnr_hooks      = $(filter-out %/picture.tcl %/write_views.tcl $(pnr_late_hooks),$(wildcard flow/scripts/*.tcl)) \
@@ -48,7 +48,8 @@ pnr_hooks_of   = $(if $(filter csc_top,$(1)),$(pnr_hooks),$(filter-out $(pnr_top
 
 define pnr_seed
 $(call pnr_results,$(1))/1_2_yosys.v: build/$(1)/synth/synth.v constraints/$(1).func.sdc \
-                                      flow/$(1)/config.mk $(call pnr_hooks_of,$(1))
+                                      flow/$(1)/config.mk $(if $(filter-out csc_top,$(1)),flow/partition.mk) \
+                                      $(call pnr_hooks_of,$(1))
 	rm -rf $(call pnr_work,$(1))
 	mkdir -p $(call pnr_results,$(1)) $(call pnr_logs,$(1))
 	cp build/$(1)/synth/synth.v $(call pnr_results,$(1))/1_2_yosys.v
