@@ -235,14 +235,18 @@ check-targets:
 # ----------------------------------------------------------------------------
 # Every check
 # ----------------------------------------------------------------------------
+# CHECKS_RUN picks a part of them: make signoff runs the layout targets
+# last, once every level's sign-off report is there.
+CHECKS_RUN ?= check-scan check-xprop check-flat-timing check-targets
+
 checks:
 	@failed=(); \
-	for target in check-scan check-xprop check-flat-timing check-targets; do \
+	for target in $(CHECKS_RUN); do \
 	    echo "=== $$target"; \
 	    $(CHECK_MAKE) $$target || failed+=($$target); \
 	done; \
 	if [ $${#failed[@]} -ne 0 ]; then echo "CHECKS FAIL: $${failed[*]}"; exit 1; fi; \
-	echo "CHECKS PASS"
+	echo "CHECKS PASS: $(CHECKS_RUN)"
 
 .PHONY: check-standins check-scan check-sim check-xprop check-xprop-rtl check-xprop-netlist check-flat-runs \
         check-flat-timing check-targets $(CHECK_TARGETS) checks

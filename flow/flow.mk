@@ -8,7 +8,6 @@ FLOW_LEFS       := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
                    $(foreach vt,L SL R,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                    $(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef
 FLOW_CORNERS    := slow typ fast
-FLOW_SIGNOFF_J  ?= 4
 
 # The top reads the partitions as hard blocks, through their views, and
 # starts afresh when they change.
@@ -120,23 +119,35 @@ handoff: $(foreach level,$(LEVELS),handoff-$(level))
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# One whole run at a time, partitions first: a run takes up to 36 GB.
+# A whole run takes up to 36 GB at the top and far less in a partition, so
+# the two partitions are judged side by side and the top alone. Thread
+# counts are pinned, since a run repeats exactly at a fixed count.
+FLOW_SIGNOFF_J_csc_bank ?= 5
+FLOW_SIGNOFF_J_csc_miss ?= 5
+FLOW_SIGNOFF_J_csc_top  ?= 8
+
 define flow_signoff
 signoff-$(1): build/$(1)/final/$(1).def
-	signoff run signoff/$(1).toml -j $(FLOW_SIGNOFF_J) --record --out build/signoff_$(1)
+	signoff run signoff/$(1).toml -j $(FLOW_SIGNOFF_J_$(1)) --record --out build/signoff_$(1)
 .PHONY: signoff-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call flow_signoff,$(level))))
 
-# From a clean checkout: every level is rebuilt to GDS, then judged by the
-# sign-off runs and the project's own checks. Both run even when the first
-# fails, and the target fails if either did.
+# From a clean checkout: every level is rebuilt to GDS and its views (the
+# partitions side by side, the top once both are done), then judged by the
+# sign-off runs and the project's own checks. The checks that need no
+# sign-off report (scan, X-propagation, flat timing) run beside the
+# partitions' sign-off; the layout targets, whose IR figure reads every
+# level's sign-off report, run after the top's. Every step runs even when
+# one fails, and the target fails if any did.
 signoff:
-	rm -rf $(foreach level,$(LEVELS),build/$(level)) $(HANDOFF)
-	$(MAKE) --no-print-directory handoff
+	rm -rf $(foreach level,$(LEVELS),build/$(level)) $(HANDOFF) $(CHECK_DIR)
+	$(MAKE) --no-print-directory -j2 handoff
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j1 $(foreach level,$(LEVELS),signoff-$(level)) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory -k -j3 signoff-csc_bank signoff-csc_miss \
+	    checks CHECKS_RUN="check-scan check-xprop check-flat-timing" || status=1; \
+	$(MAKE) --no-print-directory signoff-csc_top || status=1; \
+	$(MAKE) --no-print-directory checks CHECKS_RUN=check-targets || status=1; \
 	exit $$status
 .PHONY: signoff
 

@@ -156,9 +156,19 @@ def netlist_area(path, sizes):
 
 
 def core_margin(path):
+    """CORE_MARGIN of a flow settings file or of a file it includes from
+    beside it ($(dir $(DESIGN_CONFIG))); None if neither sets it."""
+    margin = None
     with open(path) as handle:
-        match = re.search(r"^\s*export\s+CORE_MARGIN\s*\??=\s*([0-9.]+)", handle.read(), re.M)
-    return float(match.group(1)) if match else 0.0
+        for line in handle:
+            match = re.match(r"\s*export\s+CORE_MARGIN\s*\??=\s*([0-9.]+)", line)
+            if match:
+                margin = float(match.group(1))
+            include = re.match(r"\s*include\s+\$\(dir \$\(DESIGN_CONFIG\)\)(\S+)\s*$", line)
+            if include:
+                included = core_margin(os.path.normpath(os.path.join(os.path.dirname(path), include.group(1))))
+                margin = included if included is not None else margin
+    return margin
 
 
 def check_utilization(arguments, checks):
@@ -172,7 +182,11 @@ def check_utilization(arguments, checks):
             continue
         print(f"input  {level}: {netlists[level]}, {configs[level]}")
         cell_area, macro_area = netlist_area(netlists[level], sizes)
-        x0, y0, x1, y1 = layout.core_box(designs[level], core_margin(configs[level]))
+        margin = core_margin(configs[level])
+        if margin is None:
+            checks.result("utilization", False, f"{level}: {configs[level]} sets no CORE_MARGIN")
+            continue
+        x0, y0, x1, y1 = layout.core_box(designs[level], margin)
         core = (x1 - x0) * (y1 - y0)
         figure = (cell_area + macro_area) / core
         placed = sum((box[2] - box[0]) * (box[3] - box[1]) for box in

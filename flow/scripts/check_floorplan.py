@@ -69,13 +69,18 @@ def read_lefs(paths):
     return sizes, outputs
 
 
-def read_config(path):
-    settings = {}
+def read_config(path, settings=None):
+    """The exported settings of a flow settings file, following its includes
+    of files beside it ($(dir $(DESIGN_CONFIG))); a later setting wins."""
+    settings = {} if settings is None else settings
     with open(path) as handle:
         for line in handle:
             match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
+            include = re.match(r"\s*include\s+\$\(dir \$\(DESIGN_CONFIG\)\)(\S+)\s*$", line)
+            if include:
+                read_config(os.path.normpath(os.path.join(os.path.dirname(path), include.group(1))), settings)
     return settings
 
 
