@@ -250,3 +250,47 @@ checks:
 
 .PHONY: check-standins check-scan check-sim check-xprop check-xprop-rtl check-xprop-netlist check-flat-runs \
         check-flat-timing check-targets $(CHECK_TARGETS) checks
+
+# ----------------------------------------------------------------------------
+# Floorplans of two revisions
+# ----------------------------------------------------------------------------
+# Each level of FLOORPLAN_B must keep the floorplan of FLOORPLAN_A. The
+# comparison exits 1 on a difference and 2 on an input it can't read.
+FLOORPLAN_A      ?= build
+FLOORPLAN_B      ?= build/reclaim/build
+FLOORPLAN_LEVELS ?= $(CHECK_LEVELS)
+FLOORPLAN_CASE   := $(CHECK_DIR)/floorplan_moved
+
+compare-floorplans:
+	@failed=(); \
+	for level in $(FLOORPLAN_LEVELS); do \
+	    partitions=""; [ $$level = $(CHECK_TOP) ] && partitions="--partitions $(CHECK_PARTS)"; \
+	    status=0; \
+	    python3 flow/checks/compare_floorplans.py $$level $(FLOORPLAN_A) $(FLOORPLAN_B) \
+	        --lef $(FLOW_LEFS) $$partitions || status=$$?; \
+	    [ $$status = 0 ] || failed+=("$$level($$status)"); \
+	done; \
+	if [ $${#failed[@]} -ne 0 ]; then echo "FAIL  floorplans  $${failed[*]}: $(FLOORPLAN_B) against $(FLOORPLAN_A)"; exit 1; fi; \
+	echo "PASS  floorplans  $(FLOORPLAN_LEVELS): $(FLOORPLAN_B) matches $(FLOORPLAN_A)"
+
+# The bank of FLOORPLAN_A with a memory and a pin moved one site and a
+# stripe removed. Passes only when the comparison exits 1 and prints
+# exactly the lines that the case expects.
+check-compare-floorplans-fails:
+	python3 tests/cases/floorplan_moved/write_case.py $(FLOORPLAN_A) $(FLOORPLAN_CASE)
+	@status=0; \
+	python3 flow/checks/compare_floorplans.py csc_bank $(FLOORPLAN_A) $(FLOORPLAN_CASE) --lef $(FLOW_LEFS) \
+	    > $(FLOORPLAN_CASE)/compare.log || status=$$?; \
+	cat $(FLOORPLAN_CASE)/compare.log; \
+	if [ $$status != 1 ]; then echo "FAIL  floorplans  the moved case ended with exit $$status, not 1"; exit 1; fi; \
+	missing=0; \
+	while IFS= read -r line; do \
+	    grep -qxF "      $$line" $(FLOORPLAN_CASE)/compare.log || { echo "FAIL  floorplans  not reported: $$line"; missing=1; }; \
+	done < $(FLOORPLAN_CASE)/expected.txt; \
+	reported=$$(grep -c '^      ' $(FLOORPLAN_CASE)/compare.log || true); \
+	expected=$$(wc -l < $(FLOORPLAN_CASE)/expected.txt); \
+	if [ $$reported != $$expected ]; then echo "FAIL  floorplans  $$reported differences reported, $$expected expected"; missing=1; fi; \
+	[ $$missing = 0 ] || exit 1; \
+	echo "PASS  floorplans  the moved case fails with exactly its $$expected differences"
+
+.PHONY: compare-floorplans check-compare-floorplans-fails
