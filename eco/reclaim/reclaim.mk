@@ -1,0 +1,45 @@
+# ============================================================================
+# reclaim.mk : credit reclaim revision from a patched copy
+# ============================================================================
+
+# The revision is built in a copy of the project's tracked files with the
+# patches of eco/reclaim applied in name order, so the base builds from the
+# unpatched tree as before. make reclaim-TARGET runs TARGET in the copy,
+# whose own build folder is build/reclaim/build.
+RECLAIM         := build/reclaim
+RECLAIM_PATCHES := $(sort $(wildcard eco/reclaim/*.patch))
+RECLAIM_SOURCES := $(filter-out doc/images/%,$(shell git ls-files 2> /dev/null | grep -v '^eco/'))
+
+# Levels whose RTL the drop leaves as it is. Their build folders in the copy
+# and sign-off reports are links to the base's, so the copy reads the
+# base's netlist, layout, views and sign-off report.
+RECLAIM_CARRIED := csc_miss
+
+# ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+# Each patched or added file takes its patch's time, so a fresh copy of
+# unchanged sources and patches rebuilds nothing. The pictures are left out
+# of the prerequisites, since their rules would rebuild the base's layouts.
+$(RECLAIM)/.tree: $(RECLAIM_PATCHES) $(RECLAIM_SOURCES) eco/reclaim/reclaim.mk
+	mkdir -p $(RECLAIM)/build
+	for patch in $(RECLAIM_PATCHES); do \
+	    for file in $$(sed -n 's#^+++ b/\([^[:space:]]*\).*#\1#p' $$patch); do rm -f $(RECLAIM)/$$file; done; \
+	done
+	git ls-files -z | grep -zv '^eco/' | rsync -a --from0 --files-from=- ./ $(RECLAIM)/
+	for patch in $(RECLAIM_PATCHES); do \
+	    patch -s -f -d $(RECLAIM) -p1 --no-backup-if-mismatch < $$patch; \
+	    for file in $$(sed -n 's#^+++ b/\([^[:space:]]*\).*#\1#p' $$patch); do touch -r $$patch $(RECLAIM)/$$file; done; \
+	done
+	for level in $(RECLAIM_CARRIED); do \
+	    ln -sfn ../../$$level $(RECLAIM)/build/$$level; \
+	    ln -sfn ../../signoff_$$level $(RECLAIM)/build/signoff_$$level; \
+	done
+	touch $@
+
+reclaim-tree: $(RECLAIM)/.tree
+
+reclaim-%: $(RECLAIM)/.tree
+	$(MAKE) --no-print-directory -C $(RECLAIM) $*
+
+.PHONY: reclaim-tree
