@@ -15,6 +15,11 @@ This document states what is seen at the ports and in the configuration
 registers. Field positions, type codes and addresses are also defined in
 the package ``csc_pkg``, which the RTL and the testbench share.
 
+The block has two revisions. The reclaim revision adds a credit reclaim
+sweep to every sub-bank (section 3.4) and the sweep's registers (section
+7.4). Text marked as holding for the reclaim revision applies to it only.
+In the base revision the sweep's register offsets are unmapped.
+
 
 1. Ports
 ========
@@ -136,7 +141,7 @@ driven to zero.
 Type  Name                  Payload
 ====  ====================  ============================================================
 0     ``ELIG``              ``[0]`` new value of ``eligible``
-1     ``CREDIT_RETURN``     ``[15:0]`` credits returned (the balance before the write)
+1     ``CREDIT_RETURN``     ``[15:0]`` credits returned (sections 3.1 and 3.4)
 2     ``VOQ_RSP``           ``[27:0]`` VOQ state (section 2.5)
 3     ``CFG_RSP``           ``[43:32]`` address, ``[31:0]`` register value, ``[44]`` zero
 ====  ====================  ============================================================
@@ -227,6 +232,46 @@ and ``eligible`` is recomputed only by the next ``REQUEST``, ``GRANT`` or
 ``VOQ_WRITE`` on that VOQ, whose ``ELIG`` compares the new value with the
 stored bit. The testbench's store should therefore hold consistent states.
 The model vectors assume a store whose every line is zero.
+
+3.4 Credit reclaim
+------------------
+
+This section holds for the reclaim revision only. While the enable bit of
+a sub-bank is set (``BANK_RECLAIM_CTRL[0]``, section 7.4), the sub-bank
+sweeps its cached lines in passes and visits each line once per pass. A pass
+starts when the enable bit is set and at the end of each epoch
+(``BANK_RECLAIM_EPOCH``). An epoch that ends during a pass lets the next pass
+start as soon as that pass completes. The sweep uses only cycles in which the
+sub-bank has no operation to issue. A visit takes one data word of a line,
+which holds the VOQs of classes 0 and 1 or those of classes 2 and 3, so a
+line is visited in two steps. Each VOQ of the word is judged against the
+threshold ``T`` (``BANK_RECLAIM_THRESHOLD``) as the table gives.
+
+=================================================  ======================  =================================
+VOQ at the visit                                   State change            Messages
+=================================================  ======================  =================================
+``count`` = 0 and ``balance`` > ``T``              ``balance`` = ``T``     ``CREDIT_RETURN``, ``[15:0]`` =
+                                                                           ``balance`` - ``T``
+``count`` > 0                                      none                    none
+``balance`` <= ``T``, zero and negative included   none                    none
+=================================================  ======================  =================================
+
+The clamp changes ``balance`` only. ``count``, ``enabled`` and ``eligible``
+keep their values and no ``ELIG`` is sent, because ``count`` = 0 makes
+``eligible`` 0 in a consistent state (section 3.3). ``enabled`` plays no
+part, so a disabled VOQ with a balance above ``T`` is clamped too. ``T`` is
+0 to 32,767 and ``balance`` at most 32,767, so the surplus is 1 to 32,767.
+A clamp never saturates and is never counted in ``BANK_SATURATED``. The two
+VOQs of one visit are judged against one value of ``T``, and their messages
+leave in class order. The two VOQs of a data word found uncorrectable
+(section 7.7) are left alone.
+
+Only cached lines are swept. A VOQ whose line is in the store or being
+fetched keeps its balance, and its pending change, until its line is cached
+and a pass visits it. A visit is applied at one point among the operations
+of its sub-bank. The clamp sees every operation on the VOQ before that
+point, and the operations after it see the clamped balance. The order
+between a visit and the operations in flight is free (section 5.3).
 
 
 4. Handshakes and credits
@@ -359,7 +404,9 @@ Messages of one VOQ leave in acceptance order of the operations that caused
 them, and messages of one operation leave in the order of section 3.1. Two
 messages of one VOQ never transfer in the same cycle, so their order is
 always defined by the cycle, on any lanes and with any pattern of
-``elig_ready``. ``CFG_RSP`` messages leave in acceptance order of their
+``elig_ready``. In the reclaim revision a ``CREDIT_RETURN`` of the sweep
+stands where its visit was applied among the operations on the VOQ (section
+3.4), and the messages of one VOQ keep that order. ``CFG_RSP`` messages leave in acceptance order of their
 configuration packets. No order is defined between messages of different
 VOQs, or between configuration responses and data messages.
 
@@ -397,6 +444,65 @@ Configuration against configuration             Acceptance order. A ``CFG_READ``
                                                 5.6).
 Many misses from several sub-banks              Each miss is parked in the miss engine, and no update is lost.
 A miss when the store gives no command credits  The miss waits, and hits on other lines continue.
+==============================================  ==============================================================
+
+In the reclaim revision the sweep of section 3.4 meets requests as below.
+
+==============================================  ==============================================================
+Case (reclaim revision)                         Outcome
+==============================================  ==============================================================
+Sweep and an operation on the same line         Order free between the visit and the operations in flight. The
+                                                clamp sees every operation applied before the visit, later
+                                                operations see the clamped balance, and the VOQ's messages
+                                                follow that order.
+Sweep and a line being fetched                  Not swept while it is fetched. Its pending changes are not
+                                                clamped, and the pass goes on with other lines.
+Sweep and a fill or its late operations         From the fill's arrival until every late operation has been
+                                                applied to the installed line, the sweep visits no line of
+                                                that set and waits. The installed line is visited when a pass
+                                                reaches it.
+Sweep and an eviction                           A line visited before its eviction reaches the store clamped.
+                                                A line evicted first reaches it unclamped and is not visited
+                                                by that pass. No surplus is returned twice.
+Tag error on a line being visited               The visit is cancelled and made again, and the word is
+                                                corrected and counted once. After an uncorrectable tag word
+                                                the lines of the set are gone, and nothing is returned for
+                                                them.
+Data error on a line being visited              A corrected word is judged exactly, counted once and written
+                                                back. An uncorrectable word is counted, and its two VOQs are
+                                                left alone.
+Sweep and a ``VOQ_WRITE`` that disables         Order free. Visit first: the sweep returns ``balance`` - ``T``
+the VOQ                                         and the write returns ``T`` if ``T`` > 0, together the balance
+                                                before both. Write first: the write returns the whole balance,
+                                                and the visit judges the written state like any other.
+Threshold written during a pass                 Lines visited after the write takes effect are judged against
+                                                the new value, and lines visited before keep their result
+                                                until the next pass. The two VOQs of one visit are judged
+                                                against one value.
+Epoch written during a pass                     The epoch in progress keeps its length. The new length applies
+                                                from the next epoch.
+Enable cleared during a pass                    After the write's ``CFG_RSP`` at most one more visit completes,
+                                                with its messages. The pass is dropped. Setting the bit again
+                                                starts a pass at the first word of set 0 and a new epoch, and
+                                                writing 1 to a set bit changes nothing.
+Core reset during a pass                        The sweep is off after the reset, with its registers at their
+                                                reset values. As for every other change, a clamp that has not
+                                                reached the store is lost, even when its ``CREDIT_RETURN`` has
+                                                been transferred.
+Backing-store reset during a pass               No effect on the sweep.
+Sweep against ``elig_ready`` low                A visit starts only with room for its two messages in the
+                                                sub-bank's output buffer, so none is lost. The sweep stops
+                                                with the other operations, the up to eight messages of a set
+                                                (four visits) leave as the output frees, and the pass
+                                                completes late.
+Pass longer than its epoch                      The pass is not cut. It goes on past the end of the epoch,
+                                                each epoch end during it is counted in
+                                                ``BANK_SWEEP_OVERRUNS``, and the next pass starts when it
+                                                completes. With an operation issued in every cycle the sweep
+                                                makes no progress. ``BANK_SWEEP_OVERRUNS`` then rises once per
+                                                epoch and ``BANK_SWEEP_STATUS`` shows the pass in progress at
+                                                one word.
+                                                The sweep never holds an operation to win a cycle.
 ==============================================  ==============================================================
 
 5.4 Operations on a missed line
@@ -590,8 +696,8 @@ Addr     Name                 Access  Reset        Contents
 7.4 Sub-bank registers
 ----------------------
 
-Each sub-bank has the registers below at offsets ``[4:0]``. Offsets 8 to 31
-are unmapped.
+Each sub-bank has the registers below at offsets ``[4:0]``. In the base
+revision offsets 8 to 31 are unmapped.
 
 ======  ============================  ======  =============================================================
 Offset  Name                          Access  Contents
@@ -612,6 +718,38 @@ Every data operation (``REQUEST``, ``GRANT``, ``VOQ_READ``, ``VOQ_WRITE``)
 is counted exactly once, in ``BANK_HITS`` or in ``BANK_MISSES`` of its
 sub-bank. An operation that is replayed after a tag correction is counted
 once.
+
+In the reclaim revision each sub-bank also has the sweep's registers below,
+and offsets 0x0F to 0x1F are unmapped. A write keeps only the bits named,
+and the other bits read zero.
+
+======  ============================  ======  ==========  =====================================================
+Offset  Name                          Access  Reset       Contents
+======  ============================  ======  ==========  =====================================================
+0x08    ``BANK_RECLAIM_CTRL``         RW      0x00000000  ``[0]`` sweep enable
+0x09    ``BANK_RECLAIM_THRESHOLD``    RW      0x00007FFF  ``[14:0]`` threshold ``T``, 0 to 32,767
+0x0A    ``BANK_RECLAIM_EPOCH``        RW      0x00000FFF  ``[15:0]`` ``EPOCH``, an epoch of (``EPOCH`` + 1) x 256
+                                                          ``clk`` cycles, 256 to 16,777,216
+0x0B    ``BANK_SWEEP_STATUS``         RO      0x00000000  ``[8:0]`` next word to visit (4 x set + 2 x way +
+                                                          half, where half 0 holds classes 0 and 1),
+                                                          ``[9]`` pass in progress, ``[10]`` next pass due
+                                                          when this one completes
+0x0C    ``BANK_SWEEP_OVERRUNS``       RO      0           ``[15:0]`` epochs that ended during a pass
+0x0D    ``BANK_RECLAIM_RETURNS``      RO      0           ``CREDIT_RETURN`` messages of the sweep
+0x0E    ``BANK_RECLAIM_CREDITS``      RO      0           credits returned by the sweep, the sum of the
+                                                          payloads of its messages
+======  ============================  ======  ==========  =====================================================
+
+The sweep is off after reset, and the reset value of the threshold reclaims
+nothing. Software sets the threshold and the epoch before the enable bit,
+and section 5.3 gives the effect of a write during a pass. A read of
+``BANK_RECLAIM_THRESHOLD`` after reset gives 0x00007FFF in the reclaim
+revision and zero in the base, which tells the revisions apart. A visit is
+counted in neither ``BANK_HITS`` nor ``BANK_MISSES``, and the errors it finds
+are counted in the four error counters. The counters saturate like the
+base's. A visit counts the errors of its own data word only. The sweep never writes
+a data word found uncorrectable, so ``BANK_DATA_UNCORRECTABLE`` counts that
+word again once per pass until an operation writes it.
 
 7.5 Miss-engine registers
 -------------------------
@@ -634,7 +772,10 @@ Index  Name                      Access  Contents
 Counters and ``MISS_ENTRIES_USED`` are exact when the block is idle, which
 means no transfer on ``ing``, ``fab`` or ``bs_fill`` for 200 ``clk`` cycles,
 with ``elig_ready`` high and the store returning command credits and
-answering every ``READ``. At rest ``MISS_ENTRIES_USED`` reads zero.
+answering every ``READ``. At rest ``MISS_ENTRIES_USED`` reads zero. In the
+reclaim revision this holds only while the sweep of every sub-bank is
+disabled, because a sweep reads lines, corrects and counts their errors and
+changes its own counters without traffic.
 
 7.7 Error injection
 -------------------
@@ -645,7 +786,8 @@ write of the selected kind in that sub-bank inverts bit 0 of the encoded word
 two words in one cycle, the word of the lower-numbered macro is hit. The
 write that is hit is whichever comes first after the configuration write
 takes effect, so a test that needs a known target keeps the sub-bank idle
-around the arming.
+around the arming. In the reclaim revision a data write of the sweep can
+take the armed error too, so such a test also disables the sweep.
 
 The effects are as follows:
 
@@ -682,12 +824,20 @@ different sub-banks and the messages they cause stay within the output
 rates above. Latency is counted from the ``clk`` edge that completes the
 input transfer to the edge that completes the transfer of the resulting
 message, with ``elig_ready`` high, the sub-bank idle and no other message
-waiting for the output lanes.
+waiting for the output lanes. In the reclaim revision this latency holds
+for a sub-bank whose sweep is disabled. The sweep's messages count as
+contention, and each sweep message ahead of an operation's first message
+adds up to 2 cycles. A visit sends at most two, so a sweep that takes the
+read slot just before an operation arrives can delay that operation's first
+message by up to 4 cycles.
 
 Operations on lines that are not cached are taken by the miss engine at
 most one per cycle over all sub-banks together, and the engine pauses that
 intake while it replays a fill, so traffic with many misses runs well below
-the rate of hits. Configuration packets are served one at a time
+the rate of hits. In the reclaim revision the sweep takes only cycles in
+which the sub-bank has no operation to issue, so the throughput figures
+above hold with the sweep enabled, and its messages count among the
+sub-bank's messages. Configuration packets are served one at a time
 (section 4.1).
 
 
@@ -725,3 +875,7 @@ The block relies on the following from its environment:
 * Both resets are asserted together at power-up, for the lengths of section
   6.5, with both clocks running.
 * ``scan_en`` is 0 in functional mode.
+* In the reclaim revision, the fabric scheduler resynchronises its credits
+  for the block after every core reset of the block. A clamp that had not
+  reached the store is lost although its ``CREDIT_RETURN`` has left, and a
+  later pass returns the same surplus again from the store's copy.

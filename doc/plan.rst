@@ -247,7 +247,9 @@ those wires fit in one cycle, and the spare cycle stays in reserve.
 The set index goes from ``op_data`` straight to the SRAM read address when
 the sub-bank's input queue (``OP_CREDITS`` = 4 entries) is empty, so the
 SRAM read starts in the cycle the operation arrives. It is the only
-partition input that is not registered at the pin.
+partition input that is not registered at the pin. In the reclaim revision
+``op_valid`` joins it as a select input of the read-address mux (section
+11.3).
 
 Issue is speculative. The operation to be read at the next edge is chosen
 from registered state on the assumption that the operation now in S1
@@ -1046,7 +1048,8 @@ written.
 --------------------------
 
 Every partition port is registered inside the partition next to its pin,
-except the set index of ``op_data``. A budget is the time that the top may
+except the set index of ``op_data`` and, in the reclaim revision,
+``op_valid`` (section 11.3). A budget is the time that the top may
 use outside the pin, out of 922 ps (the 952 ps period less 30 ps
 uncertainty), counted from the mean clock arrival at the registers, and the
 partition keeps the rest. The budgets in the partition constraints are given
@@ -1068,7 +1071,9 @@ The path estimates assume a repeated wire at SS of 0.73 to 0.78 ps/um (about
 levels and a routing detour of 20%. The farthest bank pin is about 245 um
 from the hub, 295 um routed, which takes about 355 ps and fits in 500. The
 bank's path from the ``op_data`` pin through the set index to the SRAM
-address needs about 255 ps of its 422. The ``mreq`` and ``mrsp`` wires run
+address needs about 255 ps of its 422. In the reclaim revision ``op_valid``
+selects the same mux and fans out to its seven bits, and that path is
+reported in the reclaim bank's timing run. The ``mreq`` and ``mrsp`` wires run
 from a bank straight to the miss partition, with registers inside both, up
 to 405 um routed from ``u_bank3``. That takes 325 ps of wire, or 355 ps with
 skew. Both ends keep 222 ps, so the top wire gets 922 - 2 x 222 = 478 ps. The SRAM address setup
@@ -1132,15 +1137,342 @@ cycle with its tables and only the stalls and bypasses stated here.
 11. Credit reclaim
 ==================
 
-The final RTL drop adds a sweep to each sub-bank that visits every cached
-line once per configured epoch, in idle issue slots. A VOQ with ``count`` = 0
-and ``balance`` above the threshold is clamped to the threshold, and the
-surplus leaves as ``CREDIT_RETURN``. The sweep is held like any other
-operation on a line waiting for ``LATE``, and it counts four output-FIFO
-slots per sweep slot in the reservation of section 3.7. The threshold and
-the epoch are new bank registers on the existing configuration bus, so the
-drop adds no pins and keeps the line format. It adds a term to the merge
-loop's select and a compare-and-subtract beside its adder, about 8% more
-logic, which raises the bank's utilization to about 60.6% (section 9.3). It
-is applied to a copy of the frozen sources and implemented on the base's
-outline, partition footprints, macro locations and pins.
+The final RTL drop adds to each sub-bank a sweep that visits every cached
+line once per configured epoch, in idle issue slots only. A VOQ with
+``count`` = 0 and ``balance`` above the reclaim threshold is clamped to the
+threshold, and the surplus leaves as ``CREDIT_RETURN`` on the sub-bank's
+output. The drop adds no pins at any level and keeps the line format and the
+message format. Its registers are reached over the existing configuration
+bus, and its effect at the ports is given in *Credit State Cache: Ports and
+Registers*, sections 3.4, 5.3 and 7.4. The base revision stays frozen. The
+reclaim revision is built from a patch applied to a copy of the frozen
+sources and is implemented on the base's outline, partition footprints,
+macro locations and pins. Everything in this section holds for the reclaim
+revision only.
+
+11.1 Sweep state
+----------------
+
+A sweep slot visits one data word, which holds two VOQs of one line (section
+1.2). Each sub-bank keeps the sweep state below.
+
+================  =====  =====  ================================================================
+Item              Bits   Reset  Use
+================  =====  =====  ================================================================
+word pointer      9      0      next data word to visit, numbered 4 x set + 2 x way + half
+pass flag         1      0      a pass is in progress
+start flag        1      0      an epoch ended during the pass, so the next pass starts as soon
+                                as this one completes
+epoch prescaler   8      0      cycles left in the present 256
+epoch count       16     0      periods of 256 cycles left in the epoch
+sweep flags       2      0      S3 and S4, marking a sweep slot (S1 and S2 by its source code)
+clamp flags       2             S4, one per VOQ of the word, set where the slot clamped it
+surpluses         30            S4, 15 bits per VOQ of the word
+================  =====  =====  ================================================================
+
+The pointer, the two flags and the epoch timer are cleared by ``rst_n`` and
+by a write that clears the enable bit. The sweep flags are cleared by
+``rst_n`` only, so that a slot in flight completes, and the S4 registers
+need no reset.
+
+The enable bit, the threshold and the epoch length of *Credit State Cache:
+Ports and Registers*, section 7.4, are held in the sub-bank beside its merge,
+so that the threshold reaches the compare over a short wire. The bank's
+configuration block writes and reads them. The sweep's counters stand in the
+configuration block beside the base's counters and count strobes that the
+sub-bank registers after S4. The slot's set, destination and line ride in
+the pipeline registers that every operation uses.
+
+11.2 Epochs and passes
+----------------------
+
+A pass visits the words 0 to 511 in order. In each set it takes way 0 and
+then way 1, and in each way the word of classes 0 and 1 (half 0) and then
+the word of classes 2 and 3 (half 1), so a set visit is four sweep slots.
+Setting the enable bit starts a pass at word 0 and a new epoch.
+
+The epoch timer counts down. When an epoch begins, the epoch count is loaded
+from ``EPOCH`` and the prescaler with 255. The count steps down each time the
+prescaler passes zero, and the epoch ends when both are zero. An epoch thus
+lasts (``EPOCH`` + 1) x 256 cycles, and a write of ``EPOCH`` applies from the
+next epoch without a copy of the register.
+
+At the end of an epoch a new pass starts at word 0 if none is in progress.
+Otherwise the pass goes on, ``BANK_SWEEP_OVERRUNS`` counts the epoch, and
+the start flag is set, so the next pass begins when this one completes. The
+flag holds one start however many epochs end during a pass. A pass completes
+when its word 511 passes the tag check (section 11.3). An epoch that ends in
+the cycle in which its pass completes is not counted, and the next pass
+starts at once.
+
+Clearing the enable bit stops the timer and drops the pass. A sweep slot
+that has already issued completes with its messages. It advances the
+pointer only when the pointer still names its word, so a pass started again
+meanwhile begins at word 0.
+
+A line is visited when it is valid in its way at the time the slot reads
+the tag. A line installed into a set that the pass has left behind is
+visited by the next pass, and a line evicted before the pass reaches it is
+not visited by this one.
+
+11.3 Issue of a sweep slot
+--------------------------
+
+The pick of section 3.2 takes, for each read edge, the replay buffer, then
+the fill slot, then the input queue or the port. A read slot is idle when
+the pick finds none of them, that is when all of the following hold:
+
+* the tag clear has finished.
+* the replay buffer is empty, or its operation is the one in S1.
+* the fill slot holds no ``FILL`` or ``LATE`` that the pick may read
+  (section 3.7), or the one it holds is in S1.
+* the input queue holds no operation other than a head that is in S1.
+* ``op_valid`` is low.
+
+The sweep takes an idle slot when the enable bit is set, a pass is in
+progress and no sweep slot is in S1 to S4. The set from the pointer is the
+lowest term of the read-address select. ``op_valid`` becomes a select input
+of that mux, so it is the second partition input, beside the set index of
+``op_data``, that reaches the macro address without a register (sections
+3.2 and 9.7). Its path fans out to the seven address bits.
+
+In the SRAM cycle the sweep slot issues only when all of the following
+hold, in the same way as an operation under section 3.7:
+
+* its output FIFO has room for two messages on top of the worst case of
+  every operation in flight. The slots lent to the engine are not available
+  here.
+* no tag error was found in this cycle (section 3.4).
+* the fill slot holds no destination of the slot's set. This covers the
+  time from the arrival of a ``FILL`` until its ``LATE`` passes the tag
+  check, in which the engine's copy of the line would overwrite a clamp of
+  the installed copy (section 5.6).
+* the operation in S2 is not on the slot's line, that is, its set differs
+  or its way (the way it hit, or the way a ``FILL`` installs into) differs
+  from the slot's. Both are registered, so the test is off the tag compare.
+* the enable bit is set.
+
+A sweep slot needs no miss-queue slot, CAM entry, parked word, ``mreq``
+credit or operation credit, because it never misses and never came from the
+hub. It is not ordered against the replay buffer or the input queue.
+
+A sweep slot that does not issue is dropped, and the pointer stays, so the
+word is read again in a later idle slot. A sweep slot whose own tag word has
+an error is cancelled at S2 like any operation. It writes the corrected
+word (or both ways invalid) and is counted, but it does not load the replay
+buffer, and the pointer stays. Otherwise the pointer advances when the slot
+passes the tag check at S2.
+
+At most one sweep slot is between S1 and S4 at a time, so the sweep reads at
+most one word every five cycles, and the pointer needs no speculation. A
+sweep slot reserves two output slots, and with the worst case of the four
+operations that can follow it (4 x 2) it takes 10 of the 12 slots of section
+3.7, as five operations do. A sweep slot therefore holds an operation at
+issue no more than an operation in its place would. That holds while the
+FIFO drains, that is while the messages in flight keep within the output
+rate of one every second cycle. Above that rate the FIFO fills and holds the
+operations behind, as in the base revision.
+
+11.4 Reading and writing a word
+-------------------------------
+
+A sweep slot is an operation on one data word of one way of one set. Its S1
+register carries the set from the pointer, the way and the half in payload
+bits ``[1:0]``, and the type ``OP_RECLAIM`` (6) with a source code of its
+own, so an operation of type 6 from the hub keeps the base behaviour of
+section 2.1. In the SRAM cycle the slot takes its tag word through the tag
+bypass, and the way named by the pointer gives the line's valid bit and
+destination. The destination is registered at S2 in place of the slot's
+own, as the victim of a ``FILL`` is (section 5.6). From S2 on, the line
+bypass and every younger compare treat the slot as an operation on that
+destination. The two data words of the way are corrected at S3 and bypassed
+by destination from every older operation up to two edges past its SRAM
+write, as for a hit. That covers the operation that is in S4 in the slot's
+SRAM cycle. A destination lives in at most one way of its set and the tag
+bypass gives the way's present owner, so the match by destination equals a
+match by set and way, and a line whose word came from the bypass is clamped
+on the value that the older operation wrote.
+
+An invalid way is skipped. Its slot passes the pipeline without effect, is
+no line bypass source, counts nowhere, and the pointer advances.
+
+On a valid way the slot changes at most the two balances of its word. It
+judges, counts and repairs its own word only, so a pass counts each data
+error once. It writes its word when it clamped a VOQ there or found a
+corrected error in it, so that the error is counted once. It writes no tag
+word. The LRU bit stays, so the sweep does not change which
+way is evicted, and the dirty bit needs no change because a line is
+installed dirty (section 5.6). Its entry in the tag bypass carries the word
+as read, or, when the slot is cancelled by a tag error, the corrected word
+that it writes, as for any cancelled operation (section 3.4). The two VOQs
+of a data word found uncorrectable are not clamped, because their values
+are not known, and that word is counted and not written. The sweep thus
+counts it again once per pass until an operation writes the word.
+
+11.5 Merge
+----------
+
+The issue rule of section 11.3 keeps the operation directly ahead of a sweep
+slot off its line, so the slot never takes its line from the S4 result. Its
+base is always the S3 register, and in the merge cycle each VOQ of its word
+clamps when ``count`` is zero and ``balance``, read as signed, is above the
+threshold ``T``. A clamped VOQ gets ``balance`` = ``T`` and keeps ``count``,
+``enabled`` and ``eligible``. With ``count`` = 0 its ``eligible`` is 0 before
+and after in a consistent state, so no ``ELIG`` is sent.
+
+The clamp is a term on the S3 side of the pass-through select, as follows:
+
+.. code-block:: text
+
+   clamped[c] = sweep and clamp[c]   ? S3 base[c] with balance = T
+              :                        S3 base[c]
+   pass[c]    = S3 base chosen       ? clamped[c]
+              :                        S4 result[c]
+   result[c]  = operation on class c ? adder's state
+              : FILL or LATE         ? slot line[c]
+              :                        pass[c]
+
+The compare and the clamp start at the S3 register and the threshold
+register, so the loop's adder path (S4 result, bypass select, saturating add,
+eligibility, S4 result) and its pass-through path gain no logic and no load.
+This matters because the base bank signed off with +18.6 ps of setup slack
+(*Sign-off of the bank partition*, section 2). The synthesis of the reclaim
+bank reports the loop's worst path before the drop lands.
+
+The surplus is kept off the loop too. Beside the compare, in the same cycle
+and against the same threshold, each VOQ's balance less ``T`` is formed from
+the S3 register, and S4 registers it with the clamp flag. A threshold write
+therefore cannot split the compare from the subtraction. The surplus feeds
+only the message, beside the SEC-DED encode.
+
+``T`` is 0 to 32,767 and ``balance`` at most 32,767, so the surplus is 1 to
+32,767 and fits the 16-bit payload. A clamp never saturates a field and is
+never counted in ``BANK_SATURATED``.
+
+11.6 Messages and the output FIFO
+---------------------------------
+
+In its S4 cycle a sweep slot pushes one ``CREDIT_RETURN`` for each clamped
+VOQ, lower class first, carrying the VOQ and the surplus in ``[15:0]``. It
+sends no other message. Two messages are the width of the base's pipeline
+push, so the output FIFO is unchanged.
+
+A sweep slot counts two in the output reservation of section 3.7 from issue,
+and S4 returns the part it did not use, as for an operation. A set visit
+thus sends up to eight messages, from four slots at least five cycles apart,
+each issued only with room for its two. Under back-pressure the sweep stops
+with the operations, and no message is lost.
+
+The sub-bank pushes messages in issue order. The ``CREDIT_RETURN`` of a VOQ
+therefore stands among that VOQ's messages where the sweep slot issued among
+the operations on the VOQ, and the messages of one VOQ keep their order.
+
+11.7 Counting
+-------------
+
+A sweep slot is not a data operation. It is counted in neither
+``BANK_HITS`` nor ``BANK_MISSES``, and never in ``BANK_SATURATED``. The
+errors that it finds in its own word, and in the tag word, are counted in
+the four error counters as for a hit's read. The sweep's own counters saturate like the base's and change as
+follows:
+
+* ``BANK_SWEEP_OVERRUNS`` (16 bits) counts each epoch that ends during a
+  pass.
+* ``BANK_RECLAIM_RETURNS`` counts the slot's ``CREDIT_RETURN`` messages, 0
+  to 2 per slot, one cycle after S4.
+* ``BANK_RECLAIM_CREDITS`` adds the slot's surpluses, up to 2 x 32,767 per
+  slot, through one register after S4.
+
+The progress of a pass is read from ``BANK_SWEEP_STATUS``, so the lines
+visited are not counted.
+
+11.8 Pass time and latency
+--------------------------
+
+The time of a pass follows from the one-slot rule of section 11.3 and the
+output rate of one message per source every second cycle (section 3.5). It
+is given below for a sub-bank without other traffic, with ``elig_ready``
+high.
+
+========================================  ====================================  ===============
+Case                                      Limit                                 Pass
+========================================  ====================================  ===============
+nothing to reclaim                        one slot every 5 cycles               512 x 5 = 2,560
+                                                                                cycles
+every VOQ reclaimed                       two messages per slot, 4 cycles of    512 x 5 = 2,560
+                                          output, within the slot time          cycles
+an operation in every read slot           no idle slot                          no progress
+========================================  ====================================  ===============
+
+An epoch of at least 2,816 cycles (``EPOCH`` of 10 or more) therefore lets a
+pass complete on a sub-bank without other traffic. Under load the sweep gets
+only the idle slots. When the pass is longer than the epoch, the overrun is
+counted and the pass completes late. The sweep never takes a slot from an
+operation.
+
+A sweep slot can take the idle read slot just before an operation arrives.
+Its up to two ``CREDIT_RETURN`` messages then leave ahead of the
+operation's, and each adds up to 2 cycles at the rate of one message per
+source every second cycle. An ``ELIG`` that transfers 9 cycles after
+acceptance with the sweep off can thus take 13 cycles. *Credit State Cache:
+Ports and Registers*, section 8, gives the hit latency for a sub-bank whose
+sweep is disabled and counts the sweep's messages as contention. The
+workload run keeps the sweep off, and the output run's case
+``sweep_latency`` measures the added delay.
+
+11.9 Area and utilization
+-------------------------
+
+The table estimates the logic that the drop adds to one sub-bank from the
+state and functions above. Flops are taken at the size of the scan flop
+(0.3645 um2) and other cells at the base bank's mean of 0.1029 um2
+(1,410.1 um2 over 13,699 cells of synthesis run ``synth-4``).
+
+==============================================  =====  =====  =========
+Function                                        Flops  Cells  Area, um2
+==============================================  =====  =====  =========
+enable, threshold and epoch registers           32     20     13.7
+pointer, flags, epoch timer, pick and issue     35     150    28.2
+slot destination and tag selects at S2          0      60     6.2
+sweep flags, clamp flags, surpluses             34     0      12.4
+compare and clamp select, two VOQs              0      100    10.3
+surplus subtraction, two VOQs                   0      90     9.3
+messages and data write enables                 0      110    11.3
+three counters and the credit sum register      96     230    58.7
+configuration read select, 7 registers          0      130    13.4
+Sub-bank                                        197    890    163.4
+Bank partition (two sub-banks)                  394    1,780  326.8
+==============================================  =====  =====  =========
+
+The drop thus adds about 8.6% to the bank's 3,792.1 um2 of cells. A visit of
+one word per slot keeps the message push at the base's two, and the count
+of lines is left to ``BANK_SWEEP_STATUS``. On the fixed core (section 9.3)
+the utilization becomes (3,792.1 + 326.8 + 2,809.0) / 11,384.1 = 60.9%,
+close to the row for 8% of section 9.3. The same ratio on the signed-off
+base layout (4,427 um2 of cells, *Sign-off of the bank partition*, section 2)
+gives about 66.9%. The miss partition and the top's logic are unchanged,
+apart from the bank registers' addresses, which the top's decoder already
+passes to the bank.
+
+11.10 Checking the sweep
+------------------------
+
+The sweep slots issue at times that depend on traffic, so the reference
+model does not place them. A testbench checks the sweep by its invariants:
+
+* each sweep ``CREDIT_RETURN`` names a VOQ whose ``count`` is zero at that
+  point in the VOQ's message order, and its payload is the balance there
+  less the threshold in force.
+* per VOQ, the balance that sequential application gives, less the payloads
+  of the sweep's ``CREDIT_RETURN`` messages since the last ``VOQ_WRITE``,
+  equals the block's balance, as read by ``VOQ_READ`` or in the store. This
+  holds only where sequential application saturates no balance, because a
+  clamp can keep a later ``GRANT`` from saturating.
+* after a pass that ran without traffic, every cached VOQ with ``count`` = 0
+  has a balance at or below the threshold.
+* ``BANK_RECLAIM_RETURNS`` and ``BANK_RECLAIM_CREDITS`` equal the count and
+  the sum of the sweep's messages of the sub-bank.
+* with the enable bit clear, the block behaves as the base revision.
+
+The two VOQs of a data word found uncorrectable are left out of the second
+and third invariants.
