@@ -100,21 +100,92 @@ $(foreach level,$(LEVELS),$(eval $(call flow_views,$(level))))
 # ----------------------------------------------------------------------------
 # Hand-off: GDS, LEF, Liberty, netlist, SPEF and SDC of every level
 # ----------------------------------------------------------------------------
-HANDOFF := build/handoff
+HANDOFF        := build/handoff
+HANDOFF_WORK   ?= build/handoff_sdc
+HANDOFF_ALONE  ?= $(HANDOFF_WORK)/sdc
+HANDOFF_LAYOUT ?= build
+HANDOFF_JOBS   ?= 4
+HANDOFF_MODES  := func shift
+HANDOFF_SDCS   := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+                    $(foreach corner,$(FLOW_CORNERS),$(level).$(mode).$(corner))))
+HANDOFF_RUNS   := $(HANDOFF_SDCS)
+HANDOFF_LIB_slow := SS
+HANDOFF_LIB_typ  := TT
+HANDOFF_LIB_fast := FF
+
+# The committed SDCs take their port budgets from the sign-off helper as
+# they are read. The stand-alone SDCs are written from them on the final
+# layout, with the helper's results in place, so that they need nothing
+# beyond the hand-off files. The helper picks its reference register from
+# every corner of the session, so each corner's SDC is written in a session
+# that holds that corner alone, as sign-off reads it. The rules name no file
+# that a flow rule makes, and the scripts fail on a missing input.
+# HANDOFF_LAYOUT can point them at a copy of the final layouts.
+handoff_final = $(HANDOFF_LAYOUT)/$(1)/final/$(1)
+handoff_views = $(patsubst build/%,$(HANDOFF_LAYOUT)/%,$(call flow_views_of,$(1)))
+handoff_lefs  = $(FLOW_LEFS) $(filter %.lef,$(call handoff_views,$(1)))
+handoff_libs  = $(call check_libs,$(HANDOFF_LIB_$(2))) $(filter %_$(2).lib,$(call handoff_views,$(1)))
+handoff_env   = FLOW_HOME=$(FLOW_HOME) HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) \
+    HANDOFF_NETLIST=$(call handoff_final,$(1)).v HANDOFF_SPEF=$(call handoff_final,$(1)).spef \
+    HANDOFF_LEFS="$(call handoff_lefs,$(1))" HANDOFF_LIBS="$(call handoff_libs,$(1),$(2))"
+handoff_openroad = taskset -c 0-3 openroad -threads 1 -no_init -no_splash -exit
+
+handoff-libs:
+	@$(MAKE) --no-print-directory $(CHECK_SLOW_LIBS) $(CHECK_TYP_LIBS) $(CHECK_FAST_LIBS)
+.PHONY: handoff-libs
+
+define flow_handoff_sdc
+$(HANDOFF_WORK)/sdc/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc $(call handoff_final,$(1)).v $(call handoff_final,$(1)).spef \
+        flow/checks/handoff_sdc.tcl flow/checks/handoff_design.tcl | handoff-libs
+	@mkdir -p $$(@D)
+	$$(call handoff_env,$(1),$(3)) HANDOFF_SDC=$$< HANDOFF_OUT=$$@.new \
+	$(handoff_openroad) flow/checks/handoff_sdc.tcl > $$@.log 2>&1 || { tail -n 3 $$@.log; exit 1; }
+	mv $$@.new $$@
+endef
 
 define flow_handoff
-handoff-$(1): build/$(1)/views/$(1).lef
+handoff-$(1): build/$(1)/views/$(1).lef $(foreach sdc,$(filter $(1).%,$(HANDOFF_SDCS)),$(HANDOFF_WORK)/sdc/$(sdc).sdc)
 	mkdir -p $(HANDOFF)/$(1)
 	cp build/$(1)/final/$(1).gds build/$(1)/final/$(1).v build/$(1)/final/$(1).spef $(HANDOFF)/$(1)/
 	cp build/$(1)/views/$(1).lef $(HANDOFF)/$(1)/
 	cp $(foreach corner,$(FLOW_CORNERS),build/$(1)/views/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+	cp $(foreach sdc,$(filter $(1).%,$(HANDOFF_SDCS)),$(HANDOFF_WORK)/sdc/$(sdc).sdc) $(HANDOFF)/$(1)/
 .PHONY: handoff-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call flow_handoff,$(level))))
 
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
 .PHONY: handoff
+
+# Worst setup and hold slack of the committed and the stand-alone SDC, one
+# session each a mode and corner, as sign-off reads them. Path groups,
+# clocks and every port must agree within 1 ps. HANDOFF_ALONE can point the
+# comparison at other stand-alone files, and HANDOFF_RUNS can narrow it.
+define flow_handoff_slack
+$(HANDOFF_WORK)/slack/$(1).$(2).$(3).project.tsv: constraints/$(1).$(2).sdc $(call handoff_final,$(1)).v $(call handoff_final,$(1)).spef \
+        flow/checks/handoff_slack.tcl flow/checks/handoff_design.tcl | handoff-libs
+	@mkdir -p $$(@D)
+	$$(call handoff_env,$(1),$(3)) HANDOFF_SDC=$$< HANDOFF_OUT=$$@ \
+	$(handoff_openroad) flow/checks/handoff_slack.tcl > $$(@:.tsv=.log) 2>&1 || { rm -f $$@; tail -n 3 $$(@:.tsv=.log); exit 1; }
+
+$(HANDOFF_WORK)/slack/$(1).$(2).$(3).alone.tsv: $(HANDOFF_ALONE)/$(1).$(2).$(3).sdc $(call handoff_final,$(1)).v $(call handoff_final,$(1)).spef \
+        flow/checks/handoff_slack.tcl flow/checks/handoff_design.tcl | handoff-libs
+	@mkdir -p $$(@D)
+	$$(call handoff_env,$(1),$(3)) HANDOFF_SDC=$$< HANDOFF_OUT=$$@ \
+	$(handoff_openroad) flow/checks/handoff_slack.tcl > $$(@:.tsv=.log) 2>&1 || { rm -f $$@; tail -n 3 $$(@:.tsv=.log); exit 1; }
+endef
+handoff_run = $(call $(1),$(word 1,$(subst ., ,$(2))),$(word 2,$(subst ., ,$(2))),$(word 3,$(subst ., ,$(2))))
+$(foreach run,$(HANDOFF_SDCS),$(eval $(call handoff_run,flow_handoff_sdc,$(run))))
+$(foreach run,$(HANDOFF_SDCS),$(eval $(call handoff_run,flow_handoff_slack,$(run))))
+
+# A session that fails leaves no figures, and the comparison fails on them.
+check-handoff-sdc:
+	@mkdir -p $(HANDOFF_WORK); status=0; \
+	$(MAKE) --no-print-directory -k -j $(HANDOFF_JOBS) $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_WORK)/slack/$(run).project.tsv \
+	    $(HANDOFF_WORK)/slack/$(run).alone.tsv) || status=1; \
+	python3 flow/checks/handoff_compare.py --slack $(HANDOFF_WORK)/slack $(HANDOFF_RUNS) | tee $(HANDOFF_WORK)/compare.txt || status=1; \
+	exit $$status
+.PHONY: check-handoff-sdc
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -134,7 +205,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call flow_signoff,$(level))))
 
 # From a clean checkout: every level is rebuilt to GDS and its views (the
-# partitions side by side, the top once both are done), then judged by the
+# partitions side by side, the top once both are done; make handoff adds
+# the stand-alone SDCs), then judged by the
 # sign-off runs and the project's own checks. The checks that need no
 # sign-off report (scan, X-propagation, flat timing) run beside the
 # partitions' sign-off; the layout targets, whose IR figure reads every
@@ -142,7 +214,7 @@ $(foreach level,$(LEVELS),$(eval $(call flow_signoff,$(level))))
 # one fails, and the target fails if any did.
 signoff:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)) $(HANDOFF) $(CHECK_DIR)
-	$(MAKE) --no-print-directory -j2 handoff
+	$(MAKE) --no-print-directory -j2 $(foreach level,$(LEVELS),views-$(level))
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j3 signoff-csc_bank signoff-csc_miss \
 	    checks CHECKS_RUN="check-scan check-xprop check-flat-timing" || status=1; \
