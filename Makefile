@@ -18,6 +18,7 @@ include tools/sim.mk
 -include tools/equiv.mk
 -include flow/checks.mk
 -include model/murphi/model.mk
+-include tests/mutants/mutants.mk
 -include eco/reclaim/reclaim.mk
 
 # ----------------------------------------------------------------------------
