@@ -12,7 +12,10 @@ RECLAIM_SOURCES := $(filter-out doc/images/%,$(shell git ls-files 2> /dev/null |
 
 # Levels whose RTL the drop leaves as it is. Their build folders in the copy
 # and sign-off reports are links to the base's, so the copy reads the
-# base's netlist, layout, views and sign-off report.
+# base's netlist, layout, views and sign-off report. The unpacked Liberty
+# files are linked to the base's as well: copies of the copy's own would be
+# newer than the carried levels' netlists, and the copy's make would then
+# synthesize those again, into the base's build folder.
 RECLAIM_CARRIED := csc_miss
 
 # ----------------------------------------------------------------------------
@@ -35,11 +38,20 @@ $(RECLAIM)/.tree: $(RECLAIM_PATCHES) $(RECLAIM_SOURCES) eco/reclaim/reclaim.mk
 	    ln -sfn ../../$$level $(RECLAIM)/build/$$level; \
 	    ln -sfn ../../signoff_$$level $(RECLAIM)/build/signoff_$$level; \
 	done
+	rm -rf $(RECLAIM)/build/lib
+	ln -sfn ../../lib $(RECLAIM)/build/lib
 	touch $@
 
 reclaim-tree: $(RECLAIM)/.tree
 
+# The copy's make never remakes a carried level: its files are the base's,
+# reached through the links, and a rule there would write into the base's
+# build folder.
+RECLAIM_KEEP := $(foreach level,$(RECLAIM_CARRIED),build/$(level)/synth/synth.v \
+    build/$(level)/place/placed.def build/$(level)/final/$(level).def build/$(level)/views/$(level).lef \
+    $(foreach corner,slow typ fast,build/$(level)/views/$(level)_$(corner).lib))
+
 reclaim-%: $(RECLAIM)/.tree
-	$(MAKE) --no-print-directory -C $(RECLAIM) $*
+	$(MAKE) --no-print-directory -C $(RECLAIM) $(addprefix -o ,$(RECLAIM_KEEP)) $*
 
 .PHONY: reclaim-tree
