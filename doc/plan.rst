@@ -1454,6 +1454,11 @@ gives about 66.9%. The miss partition and the top's logic are unchanged,
 apart from the bank registers' addresses, which the top's decoder already
 passes to the bank.
 
+The first synthesis of the reclaim bank, from the patched copy of the
+sources, gives 22,665 cells against the base's 20,307, and 4,152.1 um2 of
+cells with flops at scan size, 9.5% more than the base's 3,792.1 um2. On the
+fixed core that is (4,152.1 + 2,809.0) / 11,384.1 = 61.1%.
+
 11.10 Checking the sweep
 ------------------------
 
