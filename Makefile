@@ -77,8 +77,9 @@ define ci_step
 	echo "=== $$state $(1) in $$(( $$(date +%s) - start )) s"
 endef
 
-ci_tests = $(addprefix tests-,$(LEVELS)) mutants
-ci_flow  = libs $(foreach level,$(LEVELS),$(addsuffix -$(level),synth place final routed early equiv)) floorplan
+ci_tests = $(addprefix tests-,$(LEVELS)) mutants reclaim-tests
+ci_flow  = libs $(foreach level,$(LEVELS),$(addsuffix -$(level),synth place final routed early equiv)) floorplan \
+           reclaim-tree $(addprefix reclaim-,$(foreach level,$(RECLAIM_CHANGED),routed-$(level) equiv-$(level)))
 ci_steps = $(ci_tests) $(ci_flow)
 
 # Sign-off test runs, one at a time
@@ -90,6 +91,26 @@ ci-tests-csc_top: ci-tests-csc_miss
 	$(call ci_step,tests-csc_top,signoff run signoff/csc_top.toml -j 4 --only $(ci_tests_only) --out build/ci/csc_top)
 ci-mutants: ci-tests-csc_top
 	$(call ci_step,mutants,signoff run signoff/csc_top.toml -j 6 --only mutants --out build/ci/csc_top_mutants)
+
+# The credit reclaim revision: its bench at the top, beside the mutants,
+# and the flow of each level that it changes, on the base's floorplan, with
+# the equivalence of its last netlist. Its flow starts from the base's
+# routed level, whose floorplan it takes.
+RECLAIM_CHANGED := csc_bank
+
+# The patched copy is made once, before the steps that read it.
+ci-reclaim-tree: ci-libs
+	$(call ci_step,reclaim-tree,$(MAKE) --no-print-directory reclaim-tree)
+ci-reclaim-tests: ci-tests-csc_top ci-reclaim-tree
+	$(call ci_step,reclaim-tests,cd $(RECLAIM) && signoff run signoff/csc_top.toml -j 4 --only $(ci_tests_only) --out build/ci/csc_top)
+
+define ci_reclaim_level
+ci-reclaim-routed-$(1): ci-final-$(1) ci-reclaim-tree
+	$$(call ci_step,reclaim-routed-$(1),$$(MAKE) --no-print-directory reclaim-check-routed-$(1))
+ci-reclaim-equiv-$(1): ci-reclaim-routed-$(1)
+	$$(call ci_step,reclaim-equiv-$(1),$$(MAKE) --no-print-directory reclaim-equiv-$(1))
+endef
+$(foreach level,$(RECLAIM_CHANGED),$(eval $(call ci_reclaim_level,$(level))))
 
 # The unpacked Liberty files are shared by every level's synthesis
 ci-libs:
