@@ -96,7 +96,6 @@ ci-mutants: ci-tests-csc_top
 # and the flow of each level that it changes, on the base's floorplan, with
 # the equivalence of its last netlist. Its flow starts from the base's
 # routed level, whose floorplan it takes.
-RECLAIM_CHANGED := csc_bank
 
 # The patched copy is made once, before the steps that read it.
 ci-reclaim-tree: ci-libs

@@ -182,8 +182,10 @@ testbench itself, whose case stalled_lane failed on the RTL before the fix.
 The credit reclaim drop (*Credit State Cache: Specification*, section 11)
 was reviewed against the requirements and the plan only, by a reviewer who
 had no part in it. The cases were worked through the plan by hand, cycle by
-cycle where timing mattered, and none was run, so every cover below is
-planned.
+cycle where timing mattered, and none was run. The covers were written
+afterwards in the reclaim revision's testbench, and each passes there (the
+revision bank's whole sign-off run, bench check, section 5 of the record of
+the credit reclaim revision).
 
 The plan's budgets were recomputed from its own figures and agree with it. A
 sweep slot and the four operations that can follow it reserve 4 + 4 x 2 = 12
@@ -199,7 +201,7 @@ The faults found are listed below with the fixes taken into the plan.
 ==  ==================================================  ========  ==============================================  ==============================
 ID  Failing case                                        Severity  Fix (specification section)                     Cover
 ==  ==================================================  ========  ==============================================  ==============================
-D1  A ``GRANT`` of 100 on a VOQ with count 0, balance   serious   The slot registers at S2 the destination of     planned: test=reclaim, cases
+D1  A ``GRANT`` of 100 on a VOQ with count 0, balance   serious   The slot registers at S2 the destination of     test=config,reclaim, cases
     50 and T = 0 writes its word in S4 while the sweep            its way from the bypassed tag word, as the      sweep_after_grant and
     slot of that line reads the old word in its SRAM              victim of a ``FILL`` does, and takes its line   sweep_after_late
     cycle. The plan gives the slot its destination                through that bypass from every older write,
@@ -209,7 +211,7 @@ D1  A ``GRANT`` of 100 on a VOQ with count 0, balance   serious   The slot regis
     lost. A ``LATE`` that has just passed the tag                 and needs no second comparator. The fill slot
     check is missed in the same way, and the late                 rule and the S2 rule of 11.3 hold the slot
     changes are overwritten.                                      behind a ``LATE``.
-D2  A ``GRANT`` on the swept line is in S4 when the     serious   A sweep slot whose set and way are those of     planned: test=reclaim, case
+D2  A ``GRANT`` on the swept line is in S4 when the     serious   A sweep slot whose set and way are those of     test=config,reclaim, case
     sweep slot merges. The clamp control then comes               the operation in S2 is dropped at issue, and    sweep_behind_op; the merge
     from the S4 result through the bypass select and a            the pointer stays. Its base is then always the  loop's worst path in the
     16-bit signed compare, so it is not registered as             S3 register, which alone feeds the compare,     reclaim bank's synthesis and
@@ -220,7 +222,7 @@ D2  A ``GRANT`` on the swept line is in S4 when the     serious   A sweep slot w
     as long as the adder's balance path. Nothing has              loop before the drop lands (11.3, 11.5).
     been timed, and the bank signed off with +18.6 ps
     of setup slack.
-D3  The sub-bank is idle, and every VOQ of the line at  serious   *Ports and Registers* section 8 gives the hit   planned: test=output, case
+D3  The sub-bank is idle, and every VOQ of the line at  serious   *Ports and Registers* section 8 gives the hit   test=output, case
     the pointer has count 0 and a balance above T. A              latency for a sub-bank whose sweep is           sweep_latency
     ``GRANT`` that makes its VOQ eligible is accepted             disabled, counts sweep messages as contention
     at edge 1. The sweep takes the idle read slot at              and states that each sweep message ahead adds
@@ -231,13 +233,13 @@ D3  The sub-bank is idle, and every VOQ of the line at  serious   *Ports and Reg
     acceptance. *Ports and Registers* section 8 says
     that the 10-cycle limit holds with the sweep
     enabled.
-D4  ``EPOCH`` is lowered from 4,095 to 7 at cycle       minor     The epoch timer counts down from ``EPOCH``      planned: test=reclaim, case
+D4  ``EPOCH`` is lowered from 4,095 to 7 at cycle       minor     The epoch timer counts down from ``EPOCH``      test=config,reclaim, case
     10,000 of an epoch. Compared with the live                    loaded when the epoch begins, so no copy of     epoch_write
     register, the epoch ends at once or, with an                  the register is needed (11.1, 11.2).
     equality compare, only when the 24-bit timer wraps
     after 16,777,216 cycles, because no copy of
     ``EPOCH`` is kept.
-D5  A sweep slot cancelled by a tag error puts the      minor     A cancelled sweep slot carries the corrected    planned: test=ecc, case
+D5  A sweep slot cancelled by a tag error puts the      minor     A cancelled sweep slot carries the corrected    test=ecc, case
     word as read into the tag bypass. An operation                word in the tag bypass, as every cancelled      sweep_tag_single
     read again behind it takes the flipped word with              operation does (11.4, 3.4).
     its syndrome ignored, which is the case of R12.
@@ -245,16 +247,16 @@ D6  ``op_valid`` reaches the macro address without a    minor     Sections 3.2, 
     register, as the select of the read-address mux,              constraints already give ``op_valid`` the       in the reclaim bank's
     and fans out to every address bit. Sections 3.2               input delay of ``op_data``.                     synthesis and placement runs
     and 9.7 do not name it.
-D7  A sweep never writes a data word found              minor     *Ports and Registers* section 7.4 says so, and  planned: test=ecc, case
+D7  A sweep never writes a data word found              minor     *Ports and Registers* section 7.4 says so, and  test=ecc, case
     uncorrectable, so ``BANK_DATA_UNCORRECTABLE``                 11.10 leaves those two VOQs out (11.4).         sweep_data_double
     rises again on every pass until an operation
     writes that word, and the invariants of 11.10 fail
     on its two VOQs.
-D8  After a core reset, a clamp that was not written    minor     *Ports and Registers* section 10 requires the   planned: test=reset, case
+D8  After a core reset, a clamp that was not written    minor     *Ports and Registers* section 10 requires the   test=reset, case
     back is lost although its ``CREDIT_RETURN`` has               fabric scheduler to resynchronise its credits   sweep_core_reset
     left, and a later pass returns the same surplus               after a core reset of the block. The block
     again from the store's copy.                                  itself has no fix.
-D9  A clamp keeps a later grant from saturating, so     minor     11.10 limits the invariant to sequences that    planned: test=reclaim, case
+D9  A clamp keeps a later grant from saturating, so     minor     11.10 limits the invariant to sequences that    test=config,reclaim, case
     the second invariant of 11.10 fails where                     saturate no balance, and 11.3 states the        sweep_saturate
     sequential application saturates. The reservation             output rate under which the reservation holds
     statement of 11.3 fails when the operations behind            no operation.

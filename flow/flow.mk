@@ -204,22 +204,26 @@ signoff-$(1): build/$(1)/final/$(1).def
 endef
 $(foreach level,$(LEVELS),$(eval $(call flow_signoff,$(level))))
 
-# From a clean checkout: every level is rebuilt to GDS and its views (the
-# partitions side by side, the top once both are done; make handoff adds
-# the stand-alone SDCs), then judged by the
-# sign-off runs and the project's own checks. The checks that need no
-# sign-off report (scan, X-propagation, flat timing) run beside the
-# partitions' sign-off; the layout targets, whose IR figure reads every
-# level's sign-off report, run after the top's. Every step runs even when
-# one fails, and the target fails if any did.
+# From a clean checkout: every level of both revisions is rebuilt to GDS and
+# its views (the base's partitions side by side, then its top, then the
+# reclaim revision's bank on the base's floorplan and its top's GDS on the
+# base's layout; make handoff adds the stand-alone SDCs), then judged by the
+# sign-off runs, the project's own checks and the floorplan comparison. The
+# three partitions are judged side by side, beside the checks that need no
+# sign-off report (scan, X-propagation, flat timing), then the two tops side
+# by side, then the layout targets, whose IR figure reads every level's
+# sign-off report. Every step runs even when one fails, and the target
+# fails if any did.
 signoff:
-	rm -rf $(foreach level,$(LEVELS),build/$(level)) $(HANDOFF) $(CHECK_DIR)
+	rm -rf $(foreach level,$(LEVELS),build/$(level)) $(HANDOFF) $(CHECK_DIR) $(RECLAIM)
 	$(MAKE) --no-print-directory -j2 $(foreach level,$(LEVELS),views-$(level))
+	$(MAKE) --no-print-directory $(foreach level,$(RECLAIM_REUSED),reclaim-reuse-$(level))
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j3 signoff-csc_bank signoff-csc_miss \
+	$(MAKE) --no-print-directory -k -j4 signoff-csc_bank signoff-csc_miss reclaim-signoff-csc_bank \
 	    checks CHECKS_RUN="check-scan check-xprop check-flat-timing" || status=1; \
-	$(MAKE) --no-print-directory signoff-csc_top || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-csc_top reclaim-signoff-csc_top || status=1; \
 	$(MAKE) --no-print-directory checks CHECKS_RUN=check-targets || status=1; \
+	$(MAKE) --no-print-directory compare-floorplans || status=1; \
 	exit $$status
 .PHONY: signoff
 

@@ -10,6 +10,9 @@ RECLAIM         := build/reclaim
 RECLAIM_PATCHES := $(sort $(wildcard eco/reclaim/*.patch))
 RECLAIM_SOURCES := $(filter-out doc/images/%,$(shell git ls-files 2> /dev/null | grep -v '^eco/'))
 
+# Levels whose RTL the drop changes
+RECLAIM_CHANGED := csc_bank
+
 # Levels whose RTL the drop leaves as it is. Their build folders in the copy
 # and sign-off reports are links to the base's, so the copy reads the
 # base's netlist, layout, views and sign-off report. The unpacked Liberty
@@ -51,7 +54,52 @@ RECLAIM_KEEP := $(foreach level,$(RECLAIM_CARRIED),build/$(level)/synth/synth.v 
     build/$(level)/place/placed.def build/$(level)/final/$(level).def build/$(level)/views/$(level).lef \
     $(foreach corner,slow typ fast,build/$(level)/views/$(level)_$(corner).lib))
 
+# ----------------------------------------------------------------------------
+# Levels reused
+# ----------------------------------------------------------------------------
+# The top's RTL is unchanged, and its synthesis reads the partitions as
+# black boxes, so its layout is the base's. Its netlist is synthesized again
+# from the copy and must equal the base's; then the base's layout is taken
+# over, and only the GDS is merged again, with the revision's partitions.
+RECLAIM_REUSED := csc_top
+RECLAIM_KEEP   += $(foreach level,$(RECLAIM_REUSED),build/$(level)/place/placed.def build/$(level)/final/$(level).def)
+
+define reclaim_reused
+$(RECLAIM)/build/$(1)/final/$(1).gds: $(RECLAIM)/.tree build/$(1)/final/$(1).def \
+        $(foreach part,$(FLOW_PARTITIONS),$(RECLAIM)/build/$(part)/final/$(part).gds)
+	$(MAKE) --no-print-directory -C $(RECLAIM) $(addprefix -o ,$(RECLAIM_KEEP)) synth-$(1)
+	cmp $(RECLAIM)/build/$(1)/synth/synth.v build/$(1)/synth/synth.v
+	rm -rf $(RECLAIM)/build/$(1)/place $(RECLAIM)/build/$(1)/final $(RECLAIM)/build/$(1)/pnr
+	cp -rp build/$(1)/place build/$(1)/final $(RECLAIM)/build/$(1)/
+	mkdir -p $(RECLAIM)/build/$(1)/pnr/results/asap7/$(1)/base $(RECLAIM)/build/$(1)/pnr/logs/asap7/$(1)/base
+	cp -p build/$(1)/final/$(1).def $(RECLAIM)/build/$(1)/pnr/results/asap7/$(1)/base/6_final.def
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(RECLAIM)/flow/$(1)/config.mk \
+	    WORK_HOME=$(CURDIR)/$(RECLAIM)/build/$(1)/pnr do-gds
+	cp $(RECLAIM)/build/$(1)/pnr/results/asap7/$(1)/base/6_final.gds $$@
+
+reclaim-reuse-$(1): $(RECLAIM)/build/$(1)/final/$(1).gds
+.PHONY: reclaim-reuse-$(1)
+endef
+$(foreach level,$(RECLAIM_REUSED),$(eval $(call reclaim_reused,$(level))))
+
+# The partitions of the copy are built by its own make.
+$(foreach part,$(filter-out $(RECLAIM_CARRIED),$(FLOW_PARTITIONS)),$(RECLAIM)/build/$(part)/final/$(part).gds): $(RECLAIM)/.tree
+	$(MAKE) --no-print-directory -C $(RECLAIM) $(addprefix -o ,$(RECLAIM_KEEP)) views-$(patsubst $(RECLAIM)/build/%/final/$(notdir $@),%,$@)
+
 reclaim-%: $(RECLAIM)/.tree
 	$(MAKE) --no-print-directory -C $(RECLAIM) $(addprefix -o ,$(RECLAIM_KEEP)) $*
 
 .PHONY: reclaim-tree
+
+# ----------------------------------------------------------------------------
+# Pictures of the revision's changed levels
+# ----------------------------------------------------------------------------
+define reclaim_picture
+doc/images/$(1)_reclaim.png: $(RECLAIM)/.tree
+	$(MAKE) --no-print-directory -C $(RECLAIM) $(addprefix -o ,$(RECLAIM_KEEP)) doc/images/$(1).png
+	cp $(RECLAIM)/doc/images/$(1).png $$@
+endef
+$(foreach level,$(RECLAIM_CHANGED),$(eval $(call reclaim_picture,$(level))))
+
+reclaim-pictures: $(foreach level,$(RECLAIM_CHANGED),doc/images/$(level)_reclaim.png)
+.PHONY: reclaim-pictures

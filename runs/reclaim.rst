@@ -1,0 +1,295 @@
+=========================
+Credit Reclaim Revision
+=========================
+
+The credit reclaim drop (*Credit State Cache: Specification*, section 11)
+adds a sweep to every sub-bank. It was absorbed as a second revision, built
+by ``make reclaim-TARGET`` from a copy of the frozen sources with the patches
+of ``eco/reclaim`` applied in name order, so the base still builds from the
+unpatched tree. Only the bank partition is laid out again. It is placed in
+the base bank's floorplan, and the floorplan comparison of the two
+revisions is clean. The bank was routed twice: ``reclaim-route-1`` with the
+RTL and layout patches, and ``reclaim-route-2`` with the testbench patch
+added. Their flow logs are the same apart from step times, so the figures
+below hold for both. The base bank is run ``route-7`` (*Partition trees and
+routing*, section 8).
+
+1. What changed
+===============
+
+The patches and what each changes are listed below.
+
+============  ===============================================================
+Patch         Change
+============  ===============================================================
+10-rtl        A sweep in each sub-bank (``csc_subbank_sweep``), the clamp as
+              a term on the S3 side of the merge's pass-through select with
+              the surplus formed beside it, ``op_valid`` on the read-address
+              select, the sweep's registers in the configuration block and
+              its counters. The sweep's constants stand in a package of
+              their own (``csc_reclaim_pkg``).
+20-flow       The bank's and the top's floorplans are read from the base's
+              final DEF (``flow/frozen/frozen_floorplan.tcl``): rows,
+              memories, pins and blockages, with every pin fixed, and the
+              same PDN script builds the grid. The sign-off configurations
+              are named ``csc_bank-reclaim`` and ``csc_top-reclaim`` and
+              hold a ``[frozen]`` table that starts from the base's final
+              DEF and keeps ports, pins, pin order and outline.
+30-tb         A ``reclaim`` run joined to the ``config`` run (clamp outcomes
+              and limits, every meeting of the sweep with a request, epoch
+              writes and overruns, back-pressure, the workload with the
+              sweep on, lines visited per epoch), sweep cases in the
+              ``output``, ``ecc`` and ``reset`` runs, and a scoreboard that
+              places each sweep ``CREDIT_RETURN`` in its VOQ's order and
+              checks credit conservation.
+50-goals      Goals of the revision in both sign-off configurations, listed
+              below.
+============  ===============================================================
+
+The reference model is unchanged. It does not place sweep slots, which
+depend on traffic, and the scoreboard checks the sweep by the invariants of
+*Credit State Cache: Specification*, section 11.10. The Murphi models leave
+the sweep out.
+
+The goals of the revision are given below. The bench reports each figure
+with the sweep enabled on every sub-bank.
+
+====================================  =====  =====
+Figure                                Min    Max
+====================================  =====  =====
+``bench_sweep_hit_ops_per_cycle``     8.0
+``bench_sweep_hit_latency_cycles``           10
+``bench_sweep_latency_cycles``               14
+``bench_sweep_lines_per_epoch_idle``  25
+====================================  =====  =====
+
+The miss partition is carried over. In the copy its build folder and its
+sign-off report are links to the base's, and the copy's make never remakes
+it. The top's RTL is unchanged, since its decoder already passes every bank
+register address to the bank. The sweep's constants were kept out of
+the common package, which the miss partition and the top read as well, so
+that their sources stay exactly the base's.
+
+The bank's floorplan step read the base's layout as below, and the
+comparison after each of the two builds passed.
+
+.. code-block:: text
+
+   Frozen floorplan: 639 rows, 10 blocks, 549 pins, 10 blockages from .../csc_bank/final/csc_bank.def
+   PASS floorplans csc_bank: build/reclaim/build matches build
+
+2. Before and after
+===================
+
+The table compares the base bank with the revision. Synthesis figures come
+from the synthesis report, layout figures from the flow's final report and
+logs (slow and fast corners loaded together, extracted parasitics). Cells
+at the end count neither fill, taps nor memories. Run times are the sums of
+the flow's step times from floorplan to final report, taken on a machine
+shared with other runs, so they compare loosely.
+
+============================================  ================  ================  ========
+Figure                                        Base, route-7     reclaim-route-2   Change
+============================================  ================  ================  ========
+Cells after synthesis                         20,307            22,665            +11.6%
+Registers                                     6,535             6,948             +413
+Cell area, flops at scan size, um2            3,792.1           4,152.1           +9.5%
+Utilization of the fixed core (section 11.9)  58.0%             61.1%             +3.1
+Cells at the end                              27,349            30,031            +9.8%
+Cell area at the end, um2                     4,427             4,806             +8.6%
+Design-area utilization after placement       60% (6,860 um2)   64% (7,238 um2)   +4
+Design-area utilization at the end            64% (7,283 um2)   67% (7,661 um2)   +3
+Setup WNS, TNS                                +19.0 ps, 0       +14.7 ps, 0       -4.3 ps
+Hold WNS, TNS                                 +2.9 ps, 0        +7.1 ps, 0        +4.2 ps
+Overflow: first route, repair, end (edges)    0, 0, 0           0, 3, 1
+Router DRC violations                         0                 0
+Synthesis CPU time                            12.2 s            10.5 s
+Layout steps                                  297 s             162 s
+============================================  ================  ================  ========
+
+The utilization of the fixed core is taken as *Credit State Cache:
+Specification*, section 11.9 computes it, from the cell area with flops at
+the size of the scan flop and the memories' 2,809.0 um2 over the core's
+11,384.1 um2. The whole build of the revision, synthesis and timing views
+included, took 249 s (``reclaim-route-1``) and 253 s (``reclaim-route-2``).
+The worst setup path of both banks is a port path (``mrsp_data`` to its
+input register), not the merge loop. The revision's netlist was proved
+equal to its RTL (``EQUIVALENT``, 22 s).
+
+3. Merge loop and the op_valid path
+===================================
+
+Both paths were timed on each bank's final netlist and SPEF in an OpenSTA
+session of its own, not kept in the repository, with the slow-corner
+libraries loaded as the flat timing check loads them and the bank's
+functional SDC, with propagated clocks. The bank's worst setup slack in that
+session is +17.2 ps for the base and +13.1 ps for the revision. The merge
+loop was taken from the ``s4_line`` registers of a sub-bank to its S4
+result registers (``s4_line``, ``s4_new``, ``s4_old``), and the address
+path from ``op_valid`` to the ``raddr_in`` pins of the sub-bank's five
+memories. These are the runs that findings D2 and D6 of *Credit State
+Cache: Design Review*, section 5, name as their cover.
+
+The worst slack of each path is given below, with the other sub-bank's
+figure in brackets.
+
+==========================================  ==============  ==============
+Path                                        Base            Revision
+==========================================  ==============  ==============
+Merge loop, ``s4_line`` to S4 result        +85.5 (+104.1)  +70.1 (+74.9)
+``op_valid`` to a memory read address       no path         +36.2 (+58.0)
+``op_valid`` to any endpoint                +54.7 (+80.7)   +36.2 (+50.2)
+``op_data`` to a memory read address        +55.8 (+62.9)   +41.8 (+50.4)
+==========================================  ==============  ==============
+
+The worst loop path of both banks runs from a balance bit of the class 2
+state to the eligible bit of class 3 (``s4_line[111]``), through the bypass
+select, the balance adder and the eligibility and result selects. Its
+stages, as read from the cells on the path, are listed below.
+
+========================================  =========================  =========================
+Stage                                     Base, sub-bank 0, ps       Revision, sub-bank 1, ps
+========================================  =========================  =========================
+Launch clock latency                      276.5                      269.0
+Clock to output                           85.0 (with an inverter)    122.8 (11.5 fF, 149 slew)
+Hold buffers                              72.6 (two)                 0
+Bypass select                             264.4                      288.6
+Adder to its last sum                     159.4                      93.2
+Saturation, eligibility, result select    225.3                      309.5
+Capture clock latency, pessimism removed  268.9                      258.1
+Setup time                                22.2                       26.9
+========================================  =========================  =========================
+
+The data path grew by 7.4 ps, from 806.7 to 814.1 ps, and the launch clock
+came 7.5 ps earlier, so both paths arrive at 1,083 ps. The slack fell by
+15.4 ps at the capture register, whose clock arrives 10.8 ps earlier in the
+revision and whose setup time is 4.7 ps longer. The lines below are the
+session's own, shortened.
+
+.. code-block:: text
+
+   Startpoint: g_subbank[1].u_subbank.s4_line[58]$_DFFE_PP_
+   Endpoint: g_subbank[1].u_subbank.s4_line[111]$_DFFE_PP_
+     5   11.5  149.4  122.8  391.8 ^ g_subbank[1].u_subbank.s4_line[58]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+     2    1.6   73.5   36.6  717.0 ^ _25172_/CON (FAx1_ASAP7_75t_SL)
+     1    1.1   22.6   53.7 1083.0 v _31889_/Y (AO222x2_ASAP7_75t_SL)
+                              70.1   slack (MET)
+
+In the base ``op_valid`` reaches no memory address, and its worst path ends
+at the input queue's count. In the revision it is a select input of the
+read-address mux (*Credit State Cache: Specification*, section 11.3) and
+its worst path ends at a data memory's address. From the port that path
+takes 326.0 ps after the 500.0 ps input budget. Of that, 113.9 ps are three
+hold buffers that hold repair put before the memory pin.
+
+.. code-block:: text
+
+   Startpoint: op_valid[1] (input port clocked by clk)
+   Endpoint: g_subbank[1].u_subbank.g_data[2].u_data.u_macro
+                      500.0  758.1 v input external delay
+     1    0.6   11.7   43.8  983.8 v hold10555/Y (BUFx2_ASAP7_75t_R)
+                43.9    0.8 1084.1 ^ g_subbank[1].u_subbank.g_data[2].u_data.u_macro/raddr_in[0] (fakeregfile_128x64)
+                              36.2   slack (MET)
+
+4. Congestion
+=============
+
+The first global route of the revision ended with no overflow, as the
+base's did. Its tightest area reads 116% of what detailed routing can fill,
+and 13.4% of the bank is above 100% (the base reads 113% and 7.6%). Timing
+repair then left three vertical gcell edges one track over the adjusted
+capacity, stacked at x 17.1 to 17.7 um and y 84.4 to 86.1 um, east of the
+left memory column (capacity 15, usage 16). Power recovery left one of them.
+
+.. code-block:: text
+
+   [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
+   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+
+The detailed router found free tracks on that edge and ended with no
+violation (105, 2, then 0 over its last passes). The base's routes ended
+with no overflow after every repair. The placement settings were left as
+they are in the base, so the edge stays open.
+
+5. Sign-off
+===========
+
+The sign-off figures of both revisions are given below. The base revision's
+figures are those of its run of record, and the revision's those of the
+whole sign-off run of its bank partition. The miss partition's sign-off is
+the base's, carried over.
+
+Base revision, run of record:
+
+RECORD
+
+Reclaim revision, bank partition:
+
+The whole sign-off run of the reclaim bank (``signoff-1r``, run on
+``reclaim-route-2`` in the patched copy with ``--record``, sources of commit
+``0dfa740``) ended as follows.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 162 s
+   PASS  structure    7 of 7 items passed, 96 s
+   PASS  slack        36 of 36 items passed, 389 s
+   PASS  bench        15 of 15 items passed, 964 s
+   PASS  coverage     3 of 3 items passed, 1154 s
+   PASS  ir           2 of 2 items passed, 1234 s
+   PASS  drc          3 of 3 items passed, 1327 s
+   PASS  mutants      2 of 2 items passed, 1551 s
+   SIGNOFF PASS csc_bank-reclaim: 28 passed; not applicable: lock, antenna,
+   rebuilt, levels, faults, record
+
+Its figures are compared below with the base bank's whole run on
+``route-7`` at commit ``0b3e0bc`` (``signoff-4``). The bench's time is
+wall time and moves with the machine's load.
+
+=========================  ====================  ====================
+Figure                     Base (``route-7``)    Reclaim (``signoff-1r``)
+=========================  ====================  ====================
+Setup slack, SS            +18.6 ps              +13.6 ps
+Hold slack, FF             +7.6 ps               +6.7 ps
+Placed cells               27,349                30,031
+Registers                  6,535                 6,948
+Power, workload            104.5 mW              104.8 mW
+Static IR drop             0.81%                 0.81%
+Coverage, lines/branches   98.2% / 98.1%         99.6% / 99.3%
+Mutants, all/control       27 of 30, 19 of 20    27 of 30, 17 of 20
+Bench, twelve runs         38.5 s                33.0 s
+=========================  ====================  ====================
+
+The lock check is not applicable in the patched copy, which has no
+reference folder beside it; the copy's locked limits files are the
+project's own, unchanged. The ``frozen`` check compared the reclaim bank's
+ports, pins, pin order and outline with the base's final DEF. The first run
+(``signoff-1r`` was the second) failed ``structure``: the base's allowance
+for unread configuration write bits 3 to 31 no longer matched, since the
+sweep's epoch register reads bits 15:0, and the revision's list starts at
+bit 16.
+
+6. Failed and open
+==================
+
+* The base's ``config`` run fails unchanged on the revision. It reads
+  0x208 as an unmapped address, and in the revision that address is the
+  sweep's control register of a sub-bank (*Credit State Cache: Ports and
+  Registers*, section 7.4). The revision's testbench takes 0x20F in its
+  place.
+* The drop measured 9.5% more cell area at synthesis, against the
+  requirement's estimate of about 8% and the specification's 8.6%. The
+  fixed core still holds it at 61.1%, and the layout ends at 67%.
+* The revision bank's first global route was clean, but timing repair left
+  3 gcell edges one track over and power recovery 1 (section 4). Each had
+  free tracks, and the detailed router routed them with no violation.
+* The revision's testbench takes about 39 s of its 40 s limit on the loaded
+  machine, so the bench can time out when the machine is busy.
+* The top's flow in the frozen floorplan, run on the base netlist, ended
+  with a hold slack of -0.685 ps (TNS -0.685 ps, setup +66.8 ps) at
+  ``u_hub.g_ing[3].u_lane.head_data[43]``. The top's RTL is unchanged, so
+  the top is to be carried over like the miss partition rather than laid
+  out again.
+* The revision bank's whole sign-off run was in progress when this was
+  written (section 5), and no sign-off of the top on the revision's bank
+  views has been run.
