@@ -51,6 +51,12 @@ top-18,csc_top,global route,,,,,,,,1,,trial on route-6 views: rows cut over the 
 top-16,csc_top,GDS,86050,18740,74552,,0.050,0,0.010,2,0,on route-7 views; 2 edges over after timing repair (7 in top-15)
 signoff-4,csc_bank,sign-off,27349,6535,7283,,0.019,0,0.008,0,0,route-7 at 0b3e0bc with --record; SIGNOFF PASS
 signoff-4,csc_top,sign-off,86050,18740,74552,,0.054,0,0.010,2,0,top-16 at 0b3e0bc with --record; SIGNOFF PASS (29 checks; levels read the bank's route-7 and the miss partition's route-5 PASS runs)
-reclaim-route-1,csc_bank,GDS,30031,6948,7661,,0.015,0,0.007,1,0,reclaim revision (RTL patch) on the base's floorplan from route-7's DEF; first route 0 edges over, 3 after timing repair, 1 after power recovery; floorplan comparison clean
+reclaim-route-1,csc_bank,GDS,30031,6948,7661,,0.015,0,0.007,1,0,"reclaim revision (RTL patch) on the base's floorplan from route-7's DEF; first route 0 edges over, 3 after timing repair, 1 after power recovery; floorplan comparison clean"
 reclaim-route-2,csc_bank,GDS,30031,6948,7661,,0.015,0,0.007,1,0,reclaim-route-1 rebuilt with the testbench patch in the copy; the same layout and figures
 signoff-1r,csc_bank,sign-off,30031,6948,7661,,0.014,0,0.007,1,0,reclaim-route-2 with --record; SIGNOFF PASS csc_bank-reclaim (28 checks; frozen passes against route-7's DEF; lock N/A in the patched copy)
+route-8,csc_bank,GDS,27349,6535,7283,8.6,0.019,0,0.003,0,0,run of record at 380b0e4 from a clean checkout with the settings of route-7; DEF identical to route-7's; no overflow after any repair
+route-6,csc_miss,GDS,49345,13067,9374,5.7,0.003,0,0.003,0,0,run of record at 380b0e4 from a clean checkout; DEF identical to route-5's
+top-19,csc_top,GDS,86050,18740,74552,4.0,0.050,0,0.010,2,0,run of record at 380b0e4 on route-8 and route-6 views; DEF identical to top-16's; 2 edges over after timing repair
+signoff-5,csc_bank,sign-off,27349,6535,7283,,0.019,0,0.008,0,0,route-8 at 380b0e4 with --record in make signoff; SIGNOFF PASS (28 checks; die-area goal passed)
+signoff-5,csc_miss,sign-off,49345,13067,9374,,0.002,0,0.005,0,0,route-6 at 380b0e4 with --record in make signoff; SIGNOFF PASS (28 checks; die-area goal passed)
+signoff-5,csc_top,sign-off,86050,18740,74552,,0.054,0,0.010,2,0,top-19 at 380b0e4 with --record in make signoff; SIGNOFF PASS (29 checks; levels read both partitions' signoff-5 PASS runs)

@@ -4,35 +4,35 @@ csc_bank,bench_hit_latency_cycles,9
 csc_bank,bench_hit_ops_per_cycle,8
 csc_bank,bench_workload_end_ns,4305.9
 csc_bank,bench_workload_start_ns,2401.9
-csc_bank,cell_area_um2,4394.67
+csc_bank,cell_area_um2,4427.07
 csc_bank,core_area_um2,7779.38
 csc_bank,die_area_um2,11865.4
 csc_bank,excepted_endpoints,4
 csc_bank,exceptions,4
-csc_bank,hold_slack_ns,0.005547
+csc_bank,hold_slack_ns,0.007561
 csc_bank,period_ns,0.952
-csc_bank,power_mw,104.605
-csc_bank,setup_slack_ns,0.03114
+csc_bank,power_mw,104.487
+csc_bank,setup_slack_ns,0.018638
 csc_bank,synth_cells,20297
 csc_bank,timed_endpoints,28308
-csc_bank,wire_length_um,270156
+csc_bank,wire_length_um,269713
 csc_miss,bench_cycles,5733
 csc_miss,bench_hit_latency_cycles,9
 csc_miss,bench_hit_ops_per_cycle,8
 csc_miss,bench_workload_end_ns,4305.9
 csc_miss,bench_workload_start_ns,2401.9
-csc_miss,cell_area_um2,8521.25
+csc_miss,cell_area_um2,8481.39
 csc_miss,core_area_um2,13335.3
 csc_miss,die_area_um2,13839.2
 csc_miss,excepted_endpoints,4
 csc_miss,exceptions,4
-csc_miss,hold_slack_ns,0.006208
+csc_miss,hold_slack_ns,0.005298
 csc_miss,period_ns,0.952
-csc_miss,power_mw,37.4455
-csc_miss,setup_slack_ns,0.010571
+csc_miss,power_mw,37.4154
+csc_miss,setup_slack_ns,0.002281
 csc_miss,synth_cells,39146
 csc_miss,timed_endpoints,54548
-csc_miss,wire_length_um,346769
+csc_miss,wire_length_um,345981
 csc_top,bench_cycles,5733
 csc_top,bench_hit_latency_cycles,9
 csc_top,bench_hit_ops_per_cycle,8
