@@ -221,53 +221,61 @@ the base's, carried over.
 
 Base revision, run of record:
 
-RECORD
+The run of record (one ``make signoff`` on a clean checkout of commit
+``380b0e4``) gave SIGNOFF PASS at every level: the bank (``signoff-5``)
+with setup +18.6 ps and hold +7.6 ps, the miss partition with +2.3 ps and
++5.3 ps, and the top with +53.9 ps and +10.3 ps, and every own check passed
+(``checks-5``; *Closure Record*, section 1).
 
 Reclaim revision, bank partition:
 
-The whole sign-off run of the reclaim bank (``signoff-1r``, run on
-``reclaim-route-2`` in the patched copy with ``--record``, sources of commit
-``0dfa740``) ended as follows.
+The reclaim bank has two whole sign-off runs, both with ``--record`` in
+the patched copy. ``signoff-1r`` judged ``reclaim-route-2`` (sources of
+commit ``0dfa740``) and passed. ``signoff-2r`` judged ``reclaim-route-3``,
+the same bank with every port buffered at its pin (section 7), and is the
+revision bank's run. It ended as follows.
 
 .. code-block:: text
 
-   PASS  frozen       4 of 4 items passed, 162 s
-   PASS  structure    7 of 7 items passed, 96 s
-   PASS  slack        36 of 36 items passed, 389 s
-   PASS  bench        15 of 15 items passed, 964 s
-   PASS  coverage     3 of 3 items passed, 1154 s
-   PASS  ir           2 of 2 items passed, 1234 s
-   PASS  drc          3 of 3 items passed, 1327 s
-   PASS  mutants      2 of 2 items passed, 1551 s
+   PASS  frozen       4 of 4 items passed, 141 s
+   PASS  structure    7 of 7 items passed, 78 s
+   PASS  slack        36 of 36 items passed, 465 s
+   PASS  bench        15 of 15 items passed, 1012 s
+   PASS  ir           2 of 2 items passed, 1513 s
+   PASS  drc          3 of 3 items passed, 1599 s
+   PASS  mutants      2 of 2 items passed, 1909 s
+   PASS  goals        5 of 5 items passed, 0 s
    SIGNOFF PASS csc_bank-reclaim: 28 passed; not applicable: lock, antenna,
    rebuilt, levels, faults, record
 
-Its figures are compared below with the base bank's whole run on
-``route-7`` at commit ``0b3e0bc`` (``signoff-4``). The bench's time is
-wall time and moves with the machine's load.
+Its figures are compared below with the base bank's whole run in the run of
+record (``signoff-5``, commit ``380b0e4``). The bench's time is wall time
+and moves with the machine's load.
 
-=========================  ====================  ====================
-Figure                     Base (``route-7``)    Reclaim (``signoff-1r``)
-=========================  ====================  ====================
-Setup slack, SS            +18.6 ps              +13.6 ps
-Hold slack, FF             +7.6 ps               +6.7 ps
-Placed cells               27,349                30,031
-Registers                  6,535                 6,948
-Power, workload            104.5 mW              104.8 mW
-Static IR drop             0.81%                 0.81%
-Coverage, lines/branches   98.2% / 98.1%         99.6% / 99.3%
-Mutants, all/control       27 of 30, 19 of 20    27 of 30, 17 of 20
-Bench, twelve runs         38.5 s                33.0 s
-=========================  ====================  ====================
+=========================  ====================  ====================  ====================
+Figure                     Base (``signoff-5``)  ``signoff-1r``        ``signoff-2r``
+=========================  ====================  ====================  ====================
+Setup slack, SS            +18.6 ps              +13.6 ps              +15.4 ps
+Hold slack, FF             +7.6 ps               +6.7 ps               +5.2 ps
+Placed cells               27,349                30,031                30,109
+Registers                  6,535                 6,948                 6,948
+Power, workload            104.5 mW              104.8 mW              104.8 mW
+Static IR drop             0.81%                 0.81%                 0.81%
+Coverage, lines/branches   98.2% / 98.1%         99.6% / 99.3%         99.6% / 99.3%
+Mutants, all/control       27 of 30, 19 of 20    27 of 30, 17 of 20    27 of 30, 17 of 20
+Bench, twelve runs         33.0 s                33.0 s                38.0 s
+=========================  ====================  ====================  ====================
 
-The lock check is not applicable in the patched copy, which has no
-reference folder beside it; the copy's locked limits files are the
-project's own, unchanged. The ``frozen`` check compared the reclaim bank's
-ports, pins, pin order and outline with the base's final DEF. The first run
-(``signoff-1r`` was the second) failed ``structure``: the base's allowance
-for unread configuration write bits 3 to 31 no longer matched, since the
-sweep's epoch register reads bits 15:0, and the revision's list starts at
-bit 16.
+The goals of the revision (sweep throughput 8.00 operations per cycle,
+hit latency 9 cycles with the sweep on, 12 with sweep messages ahead, 25.6
+lines per epoch idle) all pass. The lock check is not applicable in the
+patched copy, which has no reference folder beside it; the copy's locked
+limits files are the project's own, unchanged. The ``frozen`` check
+compared the reclaim bank's ports, pins, pin order and outline with the
+base's final DEF. A first attempt before ``signoff-1r`` failed
+``structure``: the base's allowance for unread configuration write bits 3
+to 31 no longer matched, since the sweep's epoch register reads bits 15:0,
+and the revision's list starts at bit 16.
 
 6. Failed and open
 ==================
@@ -288,8 +296,54 @@ bit 16.
 * The top's flow in the frozen floorplan, run on the base netlist, ended
   with a hold slack of -0.685 ps (TNS -0.685 ps, setup +66.8 ps) at
   ``u_hub.g_ing[3].u_lane.head_data[43]``. The top's RTL is unchanged, so
-  the top is to be carried over like the miss partition rather than laid
-  out again.
-* The revision bank's whole sign-off run was in progress when this was
-  written (section 5), and no sign-off of the top on the revision's bank
-  views has been run.
+  its layout is reused instead (section 7).
+
+7. The reused top on the revision's bank
+========================================
+
+The top's netlist, synthesized again from the patched sources, equals the
+base's byte for byte, since its synthesis reads the partitions as black
+boxes. The revision therefore takes the base top's routed layout over and
+merges its GDS again with the revision's bank (``make
+reclaim-reuse-csc_top``). Runs of the top's ``slack`` and ``electrical``
+checks on that layout with the revision bank's views show where the two
+meet.
+
+====================================  ==================================  ==================================
+Check                                 Bank of ``reclaim-route-2``         Bank with port buffers
+====================================  ==================================  ==================================
+``electrical``                        FAIL: slew at ``u_bank2/op_data``   PASS, 13 of 13; worst slew slack
+                                      ``[87]`` 0.378 ns (limit 0.263),    +105 ps, capacitance +11.5 fF
+                                      capacitance at 14 ``msg_data``
+                                      pins, 24 to 28 fF (limit 23.04)
+``slack``, setup func SS              -42.2 ps, 16 endpoints, -403.8 ps   -31.6 ps, 4 endpoints, -81.6 ps
+``slack``, hold FF                    +10.3 ps                            +10.3 ps
+====================================  ==================================  ==================================
+
+The first run showed that the revision bank's ports came out weaker than
+the base's. The base's port-buffer step keeps an input's first cell when
+it is a buffer or an inverter, however far from the pin, and an output's
+buffer within 10 um, however small. In the revision ``op_data[87]`` drove
+an inverter placed far away (pin capacitance 18.67 fF against the base's
+1.16 fF), and 103 of the 269 outputs were driven by cells that may drive
+only 23.04 fF, where the top's wires load 24 to 28 fF. The revision's port
+step (``eco/reclaim/25-ports.patch``) now buffers every input at its pin
+unless a lone buffer stands within 10 um, and drives every output through a
+BUFx4 within 10 um. The bank stays in its floorplan (comparison clean),
+with setup +15.5 ps and hold +6.6 ps in the flow's report, 30,109 cells,
+and 1 gcell edge one track over at the first route and none after the
+repairs.
+
+The four endpoints that still miss all run from ``u_cfg.cfg_wdata[N]`` of
+the top to a bank's ``cfg_wdata[N]`` (bit 15 to ``u_bank0``, -31.6 ps; bit
+15 to ``u_bank1``, -27.1 ps; bits 14 and 7 to ``u_bank3``, -12.0 and
+-10.9 ps). The base bank reads only ``cfg_wdata[2:0]``, so its views time
+no other bit, and the base top's repairs left bits 15:3 as long wires with
+inverters and slew buffers only: bit 15 reaches the bank pin 716 ps after
+its register's clock, beyond the bank's input budget of 500 ps, which the
+bank itself meets with +226 ps. The fix belongs to the top: a timing ECO on
+the reused top's routed database for the ``cfg_wdata`` nets, as a scripted
+stage. It has not been written, and the revision's top has no whole
+sign-off run. The first partial run also failed ``levels`` on
+``csc_miss``, whose GDS in the working build had been rebuilt after its
+sign-off run; a build from a clean checkout judges the two together.

@@ -60,3 +60,5 @@ top-19,csc_top,GDS,86050,18740,74552,4.0,0.050,0,0.010,2,0,run of record at 380b
 signoff-5,csc_bank,sign-off,27349,6535,7283,,0.019,0,0.008,0,0,route-8 at 380b0e4 with --record in make signoff; SIGNOFF PASS (28 checks; die-area goal passed)
 signoff-5,csc_miss,sign-off,49345,13067,9374,,0.002,0,0.005,0,0,route-6 at 380b0e4 with --record in make signoff; SIGNOFF PASS (28 checks; die-area goal passed)
 signoff-5,csc_top,sign-off,86050,18740,74552,,0.054,0,0.010,2,0,top-19 at 380b0e4 with --record in make signoff; SIGNOFF PASS (29 checks; levels read both partitions' signoff-5 PASS runs)
+reclaim-route-3,csc_bank,GDS,30109,6948,7676,,0.015,0,0.007,0,0,"reclaim-route-2 with every port buffered at its pin (eco/reclaim/25-ports.patch); 1 gcell edge one track over at the first route, none after the repairs; floorplan comparison clean"
+signoff-2r,csc_bank,sign-off,30109,6948,7676,,0.015,0,0.005,0,0,"reclaim-route-3 (port buffers of eco/reclaim/25-ports.patch) with --record; SIGNOFF PASS csc_bank-reclaim (28 checks; goals 5 of 5; frozen passes against the base DEF)"

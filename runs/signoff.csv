@@ -62,15 +62,15 @@ csc_bank-reclaim,bench_sweep_lines_per_epoch_saturated,0
 csc_bank-reclaim,bench_sweep_saturated_ops_per_cycle,1
 csc_bank-reclaim,bench_workload_end_ns,4305.9
 csc_bank-reclaim,bench_workload_start_ns,2401.9
-csc_bank-reclaim,cell_area_um2,4805.71
+csc_bank-reclaim,cell_area_um2,4819.96
 csc_bank-reclaim,core_area_um2,7779.38
 csc_bank-reclaim,die_area_um2,11865.4
 csc_bank-reclaim,excepted_endpoints,4
 csc_bank-reclaim,exceptions,4
-csc_bank-reclaim,hold_slack_ns,0.006712
+csc_bank-reclaim,hold_slack_ns,0.005244
 csc_bank-reclaim,period_ns,0.952
-csc_bank-reclaim,power_mw,104.829
-csc_bank-reclaim,setup_slack_ns,0.013589
+csc_bank-reclaim,power_mw,104.847
+csc_bank-reclaim,setup_slack_ns,0.015385
 csc_bank-reclaim,synth_cells,22655
 csc_bank-reclaim,timed_endpoints,29972
-csc_bank-reclaim,wire_length_um,290554
+csc_bank-reclaim,wire_length_um,290626
