@@ -269,3 +269,77 @@ the whole line, which keeps the message push at the base's width of two, and
 it counts no lines visited. With these changes the drop's estimate falls to
 about 8.6% of the bank's cells (*Credit State Cache: Specification*, section
 11.9). They were made after this review and have not been reviewed.
+
+
+6. Review of the changed reclaim plan
+=====================================
+
+After the review of section 5 the plan was changed again. A sweep slot now
+visits one data word of a line, so a set visit is four slots and a slot
+sends at most two messages, which the output FIFO already takes. The sweep
+keeps ``BANK_SWEEP_OVERRUNS`` (16 bits), ``BANK_RECLAIM_RETURNS`` and
+``BANK_RECLAIM_CREDITS``, and ``BANK_SWEEP_STATUS`` shows the progress of a
+pass. The changed plan was reviewed against the requirements, *Credit State
+Cache: Specification*, section 11, and the text of *Credit State Cache:
+Ports and Registers* marked for the reclaim revision only. The cases were
+worked through the plan by hand, cycle by cycle where timing mattered, and
+none was run.
+
+The budgets were recomputed from the plan's own figures and agree with it.
+A pass reads 512 words at one slot every 5 cycles, 2,560 cycles. With the
+first slot read at the edge after the epoch begins, word 511 passes the tag
+check 2,557 cycles later, so ``EPOCH`` = 10 (2,816 cycles) leaves 259 cycles
+to spare. With every VOQ reclaimed the 1,024 messages need 2,048 cycles at
+one every second cycle, which fits in the slot time. A sweep slot and the
+four operations behind it reserve 2 + 4 x 2 = 10 of the 12 output slots, as
+five operations do. When a visit is read in the slot just before an
+operation, its two messages delay the operation's ``ELIG`` by 3 cycles in
+the worked case, within the 4 that the plan states. The area table sums to
+197 flops and 890 cells, 163.4 um2 per sub-bank, which is 8.6% of the
+bank's cells and 60.9% of its fixed core.
+
+The following cases held, with credits conserved and the messages of each
+VOQ in order:
+
+* ``GRANT`` and ``REQUEST`` operations on a line between the slots of its
+  two words, and one directly ahead of a slot, which drops the slot.
+* a ``FILL`` that evicts the line between its two words. The ``EVICT``
+  carries the first word's clamp through the victim bypass, and the second
+  slot visits that word of the new line only.
+* a disabling ``VOQ_WRITE`` or a threshold write between the two words.
+  Each visit is judged against one threshold.
+* a single or a double tag error on the second word's slot, ``elig_ready``
+  low on every lane, an epoch end between the two words, a cleared enable
+  bit, and a core reset, whose lost clamps D8 already covers.
+
+The faults found are listed below.
+
+==  ==================================================  ========  ==============================================  ==============================
+ID  Failing case                                        Severity  Fix (specification section)                     Cover
+==  ==================================================  ========  ==============================================  ==============================
+E1  The pointer names a word of the line of             minor     11.8 and *Ports and Registers* section 5.3      planned: test=config,reclaim,
+    destination D, whose VOQ has ``count`` 0. A fabric            state that a pass stops while every idle slot   a case with a ``GRANT`` every
+    lane sends a ``GRANT`` to D every second cycle,               directly follows an operation on the line at    second cycle on the line at
+    and nothing else arrives. Each ``GRANT`` is read              the pointer, as at half load on one line, and   the pointer
+    at edge n and the sweep takes the idle slot at                that ``BANK_SWEEP_OVERRUNS`` and an unchanged
+    n+1. In the slot's SRAM cycle the ``GRANT`` is in             ``BANK_SWEEP_STATUS`` show it. The sweep still
+    S2 on the slot's set and way, so the slot is                  never holds an operation (11.3, 11.8).
+    dropped and the pointer stays. The pass never
+    moves although half the read slots are idle, and
+    D's balance grows without being reclaimed. 11.8
+    says that a pass under load completes late, and
+    *Ports and Registers* section 5.3 names only an
+    operation in every cycle as the case of no
+    progress.
+E2  ``EPOCH`` is 0 and an operation issues in every     minor     *Ports and Registers* section 7.1 names         planned: test=config,reclaim,
+    cycle, so an epoch ends during the pass every 256             ``BANK_SWEEP_OVERRUNS`` as the one counter of   ``BANK_SWEEP_OVERRUNS`` read
+    cycles. After 65,535 x 256 = 16,776,960 cycles the            16 bits, which saturates at 0xFFFF (11.7).      after 65,536 epochs of 256
+    16-bit ``BANK_SWEEP_OVERRUNS`` stays at 0xFFFF.                                                               cycles
+    *Ports and Registers* section 7.1 says that every
+    counter is 32 bits and saturates at 0xFFFFFFFF,
+    and section 7.4 that the sweep's counters saturate
+    like the base's, so a testbench written from it
+    expects 0x10000 at the next epoch end.
+==  ==================================================  ========  ==============================================  ==============================
+
+Neither fault loses a credit or changes the order of the messages of a VOQ.
