@@ -342,4 +342,6 @@ E2  ``EPOCH`` is 0 and an operation issues in every     minor     *Ports and Reg
     expects 0x10000 at the next epoch end.
 ==  ==================================================  ========  ==============================================  ==============================
 
-Neither fault loses a credit or changes the order of the messages of a VOQ.
+Neither fault loses a credit or changes the order of the messages of a
+VOQ. Both fixes are taken into the specification, and their covers are
+still to be written.

@@ -498,8 +498,10 @@ Sweep against ``elig_ready`` low                A visit starts only with room fo
 Pass longer than its epoch                      The pass is not cut. It goes on past the end of the epoch,
                                                 each epoch end during it is counted in
                                                 ``BANK_SWEEP_OVERRUNS``, and the next pass starts when it
-                                                completes. With an operation issued in every cycle the sweep
-                                                makes no progress. ``BANK_SWEEP_OVERRUNS`` then rises once per
+                                                completes. With an operation issued in every cycle, or with
+                                                every idle slot directly after an operation on the line at
+                                                the pointer, the sweep makes no progress.
+                                                ``BANK_SWEEP_OVERRUNS`` then rises once per
                                                 epoch and ``BANK_SWEEP_STATUS`` shows the pass in progress at
                                                 one word.
                                                 The sweep never holds an operation to win a cycle.
@@ -655,7 +657,9 @@ and the register's value, which is the value after the write for
 ``CFG_WRITE`` and the current value for ``CFG_READ``. Writes to read-only registers are ignored, and the
 response gives the unchanged value. An unmapped address reads zero and
 ignores writes. Every counter is 32 bits, saturates at ``0xFFFFFFFF``, is
-read-only and is cleared by the reset of its domain.
+read-only and is cleared by the reset of its domain, except
+``BANK_SWEEP_OVERRUNS`` of the reclaim revision, which is 16 bits and
+saturates at ``0xFFFF``.
 
 7.2 Address map
 ---------------

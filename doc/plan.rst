@@ -1407,8 +1407,12 @@ an operation in every read slot           no idle slot                          
 An epoch of at least 2,816 cycles (``EPOCH`` of 10 or more) therefore lets a
 pass complete on a sub-bank without other traffic. Under load the sweep gets
 only the idle slots. When the pass is longer than the epoch, the overrun is
-counted and the pass completes late. The sweep never takes a slot from an
-operation.
+counted and the pass completes late. A pass also stops, and does not
+complete, while every idle slot directly follows an operation on the line
+at the pointer, as with a grant every second cycle to that line and nothing
+else, since the slot behind such an operation is dropped (section 11.3);
+``BANK_SWEEP_OVERRUNS`` then rises and ``BANK_SWEEP_STATUS`` stays on one
+word. The sweep never takes a slot from an operation.
 
 A sweep slot can take the idle read slot just before an operation arrives.
 Its up to two ``CREDIT_RETURN`` messages then leave ahead of the
