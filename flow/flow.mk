@@ -205,23 +205,29 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call flow_signoff,$(level))))
 
 # From a clean checkout: every level of both revisions is rebuilt to GDS and
-# its views (the base's partitions side by side, then its top, then the
-# reclaim revision's bank on the base's floorplan and its top's GDS on the
-# base's layout; make handoff adds the stand-alone SDCs), then judged by the
-# sign-off runs, the project's own checks and the floorplan comparison. The
-# three partitions are judged side by side, beside the checks that need no
-# sign-off report (scan, X-propagation, flat timing), then the two tops side
-# by side, then the layout targets, whose IR figure reads every level's
-# sign-off report. Every step runs even when one fails, and the target
-# fails if any did.
+# its views, three layouts at a time (the revision's bank follows the base's
+# bank, whose final DEF is its floorplan, and the revision's top follows the
+# base's top, whose routed database it takes over). The three partitions
+# are then judged side by side, beside the hand-off files of both revisions
+# and the checks that need no sign-off report (scan, X-propagation, flat
+# timing), then the two tops, then the layout targets, whose IR figure
+# reads every level's sign-off report, and the floorplan comparison. The
+# tops' runs overlap by SIGNOFF_TOP_STAGGER seconds less than their whole:
+# each needs most of its memory in its first half hour, and two such peaks
+# together would not fit the machine. Every step runs even when one fails,
+# and the target fails if any did.
+SIGNOFF_TOP_STAGGER ?= 1800
+
 signoff:
-	rm -rf $(foreach level,$(LEVELS),build/$(level)) $(HANDOFF) $(CHECK_DIR) $(RECLAIM)
-	$(MAKE) --no-print-directory -j2 $(foreach level,$(LEVELS),views-$(level))
-	$(MAKE) --no-print-directory $(foreach level,$(RECLAIM_REUSED),reclaim-reuse-$(level))
+	rm -rf $(foreach level,$(LEVELS),build/$(level)) $(HANDOFF) $(HANDOFF_WORK) $(CHECK_DIR) $(RECLAIM)
+	$(MAKE) --no-print-directory -j3 $(foreach level,$(LEVELS),views-$(level)) \
+	    $(foreach level,$(RECLAIM_REUSED),reclaim-reuse-$(level))
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j4 signoff-csc_bank signoff-csc_miss reclaim-signoff-csc_bank \
-	    checks CHECKS_RUN="check-scan check-xprop check-flat-timing" || status=1; \
-	$(MAKE) --no-print-directory -k -j2 signoff-csc_top reclaim-signoff-csc_top || status=1; \
+	$(MAKE) --no-print-directory -k -j5 signoff-csc_bank signoff-csc_miss reclaim-signoff-csc_bank \
+	    handoff reclaim-handoff checks CHECKS_RUN="check-scan check-xprop check-flat-timing" || status=1; \
+	( sleep $(SIGNOFF_TOP_STAGGER); $(MAKE) --no-print-directory reclaim-signoff-csc_top ) & revision=$$!; \
+	$(MAKE) --no-print-directory signoff-csc_top || status=1; \
+	wait $$revision || status=1; \
 	$(MAKE) --no-print-directory checks CHECKS_RUN=check-targets || status=1; \
 	$(MAKE) --no-print-directory compare-floorplans || status=1; \
 	exit $$status

@@ -59,8 +59,10 @@ RECLAIM_KEEP := $(foreach level,$(RECLAIM_CARRIED),build/$(level)/synth/synth.v 
 # ----------------------------------------------------------------------------
 # The top's RTL is unchanged, and its synthesis reads the partitions as
 # black boxes, so its layout is the base's. Its netlist is synthesized again
-# from the copy and must equal the base's; then the base's layout is taken
-# over, and only the GDS is merged again, with the revision's partitions.
+# from the copy and must equal the base's; then the base's routed database
+# is taken over, the copy's timing ECO (flow/eco) repairs the wires that
+# only the revision's bank reads, and the GDS is merged from the ECO's DEF
+# with the revision's partitions.
 RECLAIM_REUSED := csc_top
 RECLAIM_KEEP   += $(foreach level,$(RECLAIM_REUSED),build/$(level)/place/placed.def build/$(level)/final/$(level).def)
 
@@ -72,7 +74,9 @@ $(RECLAIM)/build/$(1)/final/$(1).gds: $(RECLAIM)/.tree build/$(1)/final/$(1).def
 	rm -rf $(RECLAIM)/build/$(1)/place $(RECLAIM)/build/$(1)/final $(RECLAIM)/build/$(1)/pnr
 	cp -rp build/$(1)/place build/$(1)/final $(RECLAIM)/build/$(1)/
 	mkdir -p $(RECLAIM)/build/$(1)/pnr/results/asap7/$(1)/base $(RECLAIM)/build/$(1)/pnr/logs/asap7/$(1)/base
-	cp -p build/$(1)/final/$(1).def $(RECLAIM)/build/$(1)/pnr/results/asap7/$(1)/base/6_final.def
+	cp -p $(call pnr_results,$(1))/5_route.odb $(call pnr_results,$(1))/6_final.sdc \
+	    $(RECLAIM)/build/$(1)/pnr/results/asap7/$(1)/base/
+	$(MAKE) --no-print-directory -C $(RECLAIM) $(addprefix -o ,$(RECLAIM_KEEP)) eco-$(1)
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(RECLAIM)/flow/$(1)/config.mk \
 	    WORK_HOME=$(CURDIR)/$(RECLAIM)/build/$(1)/pnr do-gds
 	cp $(RECLAIM)/build/$(1)/pnr/results/asap7/$(1)/base/6_final.gds $$@
@@ -82,9 +86,13 @@ reclaim-reuse-$(1): $(RECLAIM)/build/$(1)/final/$(1).gds
 endef
 $(foreach level,$(RECLAIM_REUSED),$(eval $(call reclaim_reused,$(level))))
 
-# The partitions of the copy are built by its own make.
-$(foreach part,$(filter-out $(RECLAIM_CARRIED),$(FLOW_PARTITIONS)),$(RECLAIM)/build/$(part)/final/$(part).gds): $(RECLAIM)/.tree
-	$(MAKE) --no-print-directory -C $(RECLAIM) $(addprefix -o ,$(RECLAIM_KEEP)) views-$(patsubst $(RECLAIM)/build/%/final/$(notdir $@),%,$@)
+# The partitions of the copy are built by its own make, each on the
+# floorplan of the base's final DEF of its level.
+define reclaim_partition
+$(RECLAIM)/build/$(1)/final/$(1).gds: $(RECLAIM)/.tree build/$(1)/final/$(1).def
+	$(MAKE) --no-print-directory -C $(RECLAIM) $(addprefix -o ,$(RECLAIM_KEEP)) views-$(1)
+endef
+$(foreach part,$(filter-out $(RECLAIM_CARRIED),$(FLOW_PARTITIONS)),$(eval $(call reclaim_partition,$(part))))
 
 reclaim-%: $(RECLAIM)/.tree
 	$(MAKE) --no-print-directory -C $(RECLAIM) $(addprefix -o ,$(RECLAIM_KEEP)) $*
