@@ -11,8 +11,8 @@ diff -ruN a/Makefile b/Makefile
  -include model/murphi/model.mk
 diff -ruN a/flow/eco/eco.mk b/flow/eco/eco.mk
 --- a/flow/eco/eco.mk	1970-01-01 00:00:00.000000000 +0000
-+++ b/flow/eco/eco.mk	2026-12-25 06:06:10.156046589 +0000
-@@ -0,0 +1,27 @@
++++ b/flow/eco/eco.mk	2026-12-25 06:11:02.825072852 +0000
+@@ -0,0 +1,38 @@
 +# ============================================================================
 +# eco.mk : timing ECO on the reused top
 +# ============================================================================
@@ -38,8 +38,68 @@ diff -ruN a/flow/eco/eco.mk b/flow/eco/eco.mk
 +	rm -f build/$(1)/final/timing.rpt
 +	cp $(call pnr_logs,$(1))/eco_cfg_wdata_WC.log build/$(1)/final/eco.log
 +.PHONY: eco-$(1)
++
++# The ECO must stop on a partition abstract that differs from the routed one.
++check-eco-fails-$(1): $(call pnr_results,$(1))/5_route.odb flow/eco/eco_cfg_wdata.tcl flow/eco/eco_bad_abstract.tcl
++	mkdir -p $(call pnr_logs,$(1))
++	if $(call pnr_session,$(1),flow/eco/eco_bad_abstract.tcl,WC); then \
++	    echo "check-eco-fails: the ECO ran on a moved pin" >&2; exit 1; \
++	fi
++	grep -q "differs from its abstract in the routed database" $(call pnr_logs,$(1))/eco_bad_abstract_WC.log
++	test ! -e $(call pnr_objects,$(1))/eco_bad_abstract/results/5_4_eco.odb
++	@echo "check-eco-fails-$(1): the ECO stopped on the moved pin"
++.PHONY: check-eco-fails-$(1)
 +endef
 +$(foreach level,$(ECO_LEVELS),$(eval $(call eco_level,$(level))))
+diff -ruN a/flow/eco/eco_bad_abstract.tcl b/flow/eco/eco_bad_abstract.tcl
+--- a/flow/eco/eco_bad_abstract.tcl	1970-01-01 00:00:00.000000000 +0000
++++ b/flow/eco/eco_bad_abstract.tcl	2026-12-25 06:11:08.007452884 +0000
+@@ -0,0 +1,45 @@
++# ============================================================================
++# eco_bad_abstract.tcl : ECO run on an abstract with one pin moved
++# ============================================================================
++
++# The first partition's LEF is copied with its first pin rectangle moved up
++# by one row (0.270 um), and the ECO is run on it. It must stop at the
++# abstract check, before it writes anything.
++set work $::env(OBJECTS_DIR)/eco_bad_abstract
++file delete -force $work
++file mkdir $work
++
++set lefs $::env(ADDITIONAL_LEFS)
++set original [lindex $lefs 0]
++set moved $work/[file tail $original]
++set source [open $original]
++set target [open $moved w]
++set in_pin 0
++set done 0
++while {[gets $source line] >= 0} {
++  set words [regexp -all -inline {\S+} $line]
++  if {[lindex $words 0] eq "PIN"} {
++    set in_pin 1
++  }
++  if {$in_pin && !$done && [lindex $words 0] eq "RECT"} {
++    lassign [lrange $words 1 4] x0 y0 x1 y1
++    set line [format "        RECT %s %s %s %s ;" $x0 [expr {$y0 + 0.270}] $x1 [expr {$y1 + 0.270}]]
++    set done 1
++  }
++  puts $target $line
++}
++close $source
++close $target
++if {!$done} {
++  error "no pin rectangle in $original"
++}
++puts "Moved the first pin rectangle of $original by 0.270 um"
++
++# A separate results folder, holding only the routed database, keeps the
++# real ECO's results if the check were to let the run through.
++file mkdir $work/results
++file link -symbolic $work/results/5_route.odb $::env(RESULTS_DIR)/5_route.odb
++set ::env(RESULTS_DIR) $work/results
++set ::env(REPORTS_DIR) $work
++set ::env(ADDITIONAL_LEFS) [lreplace $lefs 0 0 $moved]
++source [file join [file dirname [info script]] eco_cfg_wdata.tcl]
 diff -ruN a/flow/eco/eco_cfg_wdata.tcl b/flow/eco/eco_cfg_wdata.tcl
 --- a/flow/eco/eco_cfg_wdata.tcl	1970-01-01 00:00:00.000000000 +0000
 +++ b/flow/eco/eco_cfg_wdata.tcl	2026-12-25 06:03:41.337554542 +0000
