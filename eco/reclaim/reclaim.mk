@@ -8,7 +8,7 @@
 # whose own build folder is build/reclaim/build.
 RECLAIM         := build/reclaim
 RECLAIM_PATCHES := $(sort $(wildcard eco/reclaim/*.patch))
-RECLAIM_SOURCES := $(filter-out doc/images/%,$(shell git ls-files 2> /dev/null | grep -v '^eco/'))
+RECLAIM_SOURCES := $(filter-out doc/images/% runs/%,$(shell git ls-files 2> /dev/null | grep -v '^eco/'))
 
 # Levels whose RTL the drop changes
 RECLAIM_CHANGED := csc_bank
@@ -26,13 +26,17 @@ RECLAIM_CARRIED := csc_miss
 # ----------------------------------------------------------------------------
 # Each patched or added file takes its patch's time, so a fresh copy of
 # unchanged sources and patches rebuilds nothing. The pictures are left out
-# of the prerequisites, since their rules would rebuild the base's layouts.
+# of the prerequisites, since their rules would rebuild the base's layouts,
+# and so are the run records: the base's sign-off writes its figures there
+# while the revision's runs. The copy's figure file is its own once made,
+# since its sign-off runs write the revision's figures into it.
 $(RECLAIM)/.tree: $(RECLAIM_PATCHES) $(RECLAIM_SOURCES) eco/reclaim/reclaim.mk
 	mkdir -p $(RECLAIM)/build
 	for patch in $(RECLAIM_PATCHES); do \
 	    for file in $$(sed -n 's#^+++ b/\([^[:space:]]*\).*#\1#p' $$patch); do rm -f $(RECLAIM)/$$file; done; \
 	done
-	git ls-files -z | grep -zv '^eco/' | rsync -a --from0 --files-from=- ./ $(RECLAIM)/
+	git ls-files -z | grep -zv '^eco/' | grep -zvx 'runs/signoff.csv' | rsync -a --from0 --files-from=- ./ $(RECLAIM)/
+	rsync -a --ignore-existing runs/signoff.csv $(RECLAIM)/runs/signoff.csv
 	for patch in $(RECLAIM_PATCHES); do \
 	    patch -s -f -d $(RECLAIM) -p1 --no-backup-if-mismatch < $$patch; \
 	    for file in $$(sed -n 's#^+++ b/\([^[:space:]]*\).*#\1#p' $$patch); do touch -r $$patch $(RECLAIM)/$$file; done; \
@@ -93,6 +97,13 @@ $(RECLAIM)/build/$(1)/final/$(1).gds: $(RECLAIM)/.tree build/$(1)/final/$(1).def
 	$(MAKE) --no-print-directory -C $(RECLAIM) $(addprefix -o ,$(RECLAIM_KEEP)) views-$(1)
 endef
 $(foreach part,$(filter-out $(RECLAIM_CARRIED),$(FLOW_PARTITIONS)),$(eval $(call reclaim_partition,$(part))))
+
+# A carried partition's files are the base's, through the copy's link.
+define reclaim_carried
+$(RECLAIM)/build/$(1)/final/$(1).gds: $(RECLAIM)/.tree build/$(1)/final/$(1).def
+	test -e $$@
+endef
+$(foreach part,$(RECLAIM_CARRIED),$(eval $(call reclaim_carried,$(part))))
 
 reclaim-%: $(RECLAIM)/.tree
 	$(MAKE) --no-print-directory -C $(RECLAIM) $(addprefix -o ,$(RECLAIM_KEEP)) $*
