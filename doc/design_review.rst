@@ -317,11 +317,11 @@ The faults found are listed below.
 ==  ==================================================  ========  ==============================================  ==============================
 ID  Failing case                                        Severity  Fix (specification section)                     Cover
 ==  ==================================================  ========  ==============================================  ==============================
-E1  The pointer names a word of the line of             minor     11.8 and *Ports and Registers* section 5.3      planned: test=config,reclaim,
-    destination D, whose VOQ has ``count`` 0. A fabric            state that a pass stops while every idle slot   a case with a ``GRANT`` every
-    lane sends a ``GRANT`` to D every second cycle,               directly follows an operation on the line at    second cycle on the line at
-    and nothing else arrives. Each ``GRANT`` is read              the pointer, as at half load on one line, and   the pointer
-    at edge n and the sweep takes the idle slot at                that ``BANK_SWEEP_OVERRUNS`` and an unchanged
+E1  The pointer names a word of the line of             minor     11.8 and *Ports and Registers* section 5.3      test=reclaim, case
+    destination D, whose VOQ has ``count`` 0. A fabric            state that a pass stops while every idle slot   ``sweep_line_stall``: a
+    lane sends a ``GRANT`` to D every second cycle,               directly follows an operation on the line at    ``GRANT`` every second cycle
+    and nothing else arrives. Each ``GRANT`` is read              the pointer, as at half load on one line, and   on the line at the pointer;
+    at edge n and the sweep takes the idle slot at                that ``BANK_SWEEP_OVERRUNS`` and an unchanged   ``make reclaim-covers``, pass
     n+1. In the slot's SRAM cycle the ``GRANT`` is in             ``BANK_SWEEP_STATUS`` show it. The sweep still
     S2 on the slot's set and way, so the slot is                  never holds an operation (11.3, 11.8).
     dropped and the pointer stays. The pass never
@@ -331,10 +331,10 @@ E1  The pointer names a word of the line of             minor     11.8 and *Port
     *Ports and Registers* section 5.3 names only an
     operation in every cycle as the case of no
     progress.
-E2  ``EPOCH`` is 0 and an operation issues in every     minor     *Ports and Registers* section 7.1 names         planned: test=config,reclaim,
-    cycle, so an epoch ends during the pass every 256             ``BANK_SWEEP_OVERRUNS`` as the one counter of   ``BANK_SWEEP_OVERRUNS`` read
-    cycles. After 65,535 x 256 = 16,776,960 cycles the            16 bits, which saturates at 0xFFFF (11.7).      after 65,536 epochs of 256
-    16-bit ``BANK_SWEEP_OVERRUNS`` stays at 0xFFFF.                                                               cycles
+E2  ``EPOCH`` is 0 and an operation issues in every     minor     *Ports and Registers* section 7.1 names         test=reclaim, case
+    cycle, so an epoch ends during the pass every 256             ``BANK_SWEEP_OVERRUNS`` as the one counter of   ``sweep_overrun_saturate``:
+    cycles. After 65,535 x 256 = 16,776,960 cycles the            16 bits, which saturates at 0xFFFF (11.7).      65,539 epochs of 256 cycles;
+    16-bit ``BANK_SWEEP_OVERRUNS`` stays at 0xFFFF.                                                               ``make reclaim-covers``, pass
     *Ports and Registers* section 7.1 says that every
     counter is 32 bits and saturates at 0xFFFFFFFF,
     and section 7.4 that the sweep's counters saturate
@@ -343,5 +343,7 @@ E2  ``EPOCH`` is 0 and an operation issues in every     minor     *Ports and Reg
 ==  ==================================================  ========  ==============================================  ==============================
 
 Neither fault loses a credit or changes the order of the messages of a
-VOQ. Both fixes are taken into the specification, and their covers are
-still to be written.
+VOQ. Both fixes are taken into the specification. Both covers are
+testbench cases of the revision that run outside the sign-off bench, since
+the second takes 16.8 million cycles (``make reclaim-covers``), and both
+passed (*Credit Reclaim Revision*, section 6).

@@ -41,7 +41,11 @@ Patch         Change
               sweep on, lines visited per epoch), sweep cases in the
               ``output``, ``ecc`` and ``reset`` runs, and a scoreboard that
               places each sweep ``CREDIT_RETURN`` in its VOQ's order and
-              checks credit conservation.
+              checks credit conservation. Three cases outside the sign-off
+              bench, run by ``make reclaim-covers``: the second review's E1
+              (``sweep_line_stall``) and E2 (``sweep_overrun_saturate``,
+              16.8 million cycles) and the model's ``replay_behind_fill``.
+60-top-eco    The timing ECO of the reused top (section 7).
 50-goals      Goals of the revision in both sign-off configurations, listed
               below.
 ============  ===============================================================
@@ -293,6 +297,19 @@ and the revision's list starts at bit 16.
   free tracks, and the detailed router routed them with no violation.
 * The revision's testbench takes about 39 s of its 40 s limit on the loaded
   machine, so the bench can time out when the machine is busy.
+* The model's ``replay_behind_fill`` sequence cannot be driven literally at
+  full size. The tag error written by A's install is corrected by A's own
+  ``LATE`` before C is read (all 10 offsets of a trial), and a cancelled
+  operation sends no miss. The testbench's case therefore arms the
+  single-bit error for the tag write of a hit on A, and sends a second
+  ``GRANT`` to C 15 to 24 cycles after the store releases C's fill. At
+  offsets 5 and 6 the ``GRANT`` waits in the replay buffer while C's
+  ``FILL`` holds the fill slot, which is the counterexample's state, and the
+  ``FILL`` goes past it and the block drains. Every offset passed on seeds 1
+  to 3. The model's case file still describes the literal sequence.
+* E2's cover runs the whole 16.8 million cycles, since the shortest epoch
+  that the specification allows is 256 cycles. It takes about 20 minutes, so
+  it stays outside CI.
 * The top's flow in the frozen floorplan, run on the base netlist, ended
   with a hold slack of -0.685 ps (TNS -0.685 ps, setup +66.8 ps) at
   ``u_hub.g_ing[3].u_lane.head_data[43]``. The top's RTL is unchanged, so
@@ -334,16 +351,51 @@ with setup +15.5 ps and hold +6.6 ps in the flow's report, 30,109 cells,
 and 1 gcell edge one track over at the first route and none after the
 repairs.
 
-The four endpoints that still miss all run from ``u_cfg.cfg_wdata[N]`` of
-the top to a bank's ``cfg_wdata[N]`` (bit 15 to ``u_bank0``, -31.6 ps; bit
-15 to ``u_bank1``, -27.1 ps; bits 14 and 7 to ``u_bank3``, -12.0 and
+The four endpoints that still missed all ran from ``u_cfg.cfg_wdata[N]``
+of the top to a bank's ``cfg_wdata[N]`` (bit 15 to ``u_bank0``, -31.6 ps;
+bit 15 to ``u_bank1``, -27.1 ps; bits 14 and 7 to ``u_bank3``, -12.0 and
 -10.9 ps). The base bank reads only ``cfg_wdata[2:0]``, so its views time
 no other bit, and the base top's repairs left bits 15:3 as long wires with
-inverters and slew buffers only: bit 15 reaches the bank pin 716 ps after
+inverters and slew buffers only: bit 15 reached the bank pin 716 ps after
 its register's clock, beyond the bank's input budget of 500 ps, which the
-bank itself meets with +226 ps. The fix belongs to the top: a timing ECO on
-the reused top's routed database for the ``cfg_wdata`` nets, as a scripted
-stage. It has not been written, and the revision's top has no whole
-sign-off run. The first partial run also failed ``levels`` on
-``csc_miss``, whose GDS in the working build had been rebuilt after its
-sign-off run; a build from a clean checkout judges the two together.
+bank itself meets with +226 ps.
+
+The fix belongs to the top, and is a scripted timing ECO of the revision
+(``eco/reclaim/60-top-eco.patch``, ``make eco-csc_top`` in the copy). The
+reuse rule copies the base top's routed database into the copy, runs the
+ECO on it, and merges the GDS from the ECO's DEF. The ECO's scope is the
+wires from ``u_cfg`` to every partition's ``cfg_wdata[15:3]`` pins, back
+through their buffers and inverters to the driving register (98 repeaters
+on 111 nets). Every other cell and net is held by ``dont_touch``, and only
+new or resized cells may move through legalisation. Setup repair aims 20 ps
+past zero, since the router's extraction reads these wires about 30 ps
+slower than sign-off's. A cell resized in place onto pins that cover the
+old ones keeps its wires. The ECO stops when a partition's abstract differs
+from the one that the top was routed with, when a cell or net outside the
+scope changed, on a router violation and on a wiring fault.
+``make check-eco-fails-csc_top`` in the copy runs it on a bank abstract
+with one pin moved by a row (0.270 um), and it stopped at the abstract
+check without writing a database.
+
+The ECO's figures, by the flow's extraction, are given below. It ran once in
+the development build and once in the build from a clean checkout of the
+release commit, with the same report and the same DEF.
+
+======================================  ==============  ==============
+Figure                                  Before the ECO  After the ECO
+======================================  ==============  ==============
+Setup, func SS                          -61.04 ps       +20.50 ps
+Setup TNS, func SS                      -390.1 ps       0
+Hold, func FF                           +9.81 ps        +9.81 ps
+Cells resized in place                                  18
+Cells added, moved or removed                           0
+Nets routed again                                       0
+Other nets whose wires changed                          0
+Router violations                                       0
+======================================  ==============  ==============
+
+A run of the top's ``slack`` and ``electrical`` checks on the ECO's layout
+(development build) then passed both, with setup +46.6 ps, hold +10.3 ps and
+13 of 13 electrical items. The pending row of the setup miss was removed,
+as sign-off asked once nothing failed under it. The revision top's whole
+sign-off run is the release run's (*Release 1.0*, section 2).

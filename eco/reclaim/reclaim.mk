@@ -105,10 +105,14 @@ $(RECLAIM)/build/$(1)/final/$(1).gds: $(RECLAIM)/.tree build/$(1)/final/$(1).def
 endef
 $(foreach part,$(RECLAIM_CARRIED),$(eval $(call reclaim_carried,$(part))))
 
+# Covers of the revision's testbench outside the sign-off bench
+reclaim-covers: $(RECLAIM)/.tree
+	$(MAKE) --no-print-directory -C $(RECLAIM) -f tools/reclaim_covers.mk check-reclaim-covers
+
 reclaim-%: $(RECLAIM)/.tree
 	$(MAKE) --no-print-directory -C $(RECLAIM) $(addprefix -o ,$(RECLAIM_KEEP)) $*
 
-.PHONY: reclaim-tree
+.PHONY: reclaim-tree reclaim-covers
 
 # ----------------------------------------------------------------------------
 # Pictures of the revision's changed levels
