@@ -309,7 +309,10 @@ and the revision's list starts at bit 16.
   to 3. The model's case file still describes the literal sequence.
 * E2's cover runs the whole 16.8 million cycles, since the shortest epoch
   that the specification allows is 256 cycles. It takes about 20 minutes, so
-  it stays outside CI.
+  it stays outside CI. The target was seen to fail on a wrong expected
+  value: with ``COVER_PLUSARGS=+overrun_limit=2000`` the case printed a
+  mismatch of ``BANK_SWEEP_OVERRUNS`` and ``BENCH FAIL``, and make stopped,
+  although the simulator itself exited with 0.
 * The top's flow in the frozen floorplan, run on the base netlist, ended
   with a hold slack of -0.685 ps (TNS -0.685 ps, setup +66.8 ps) at
   ``u_hub.g_ing[3].u_lane.head_data[43]``. The top's RTL is unchanged, so
