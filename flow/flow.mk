@@ -210,16 +210,12 @@ $(foreach level,$(LEVELS),$(eval $(call flow_signoff,$(level))))
 # base's top, whose routed database it takes over). The three partitions
 # are then judged side by side, beside the hand-off files of both revisions
 # and the checks that need no sign-off report (scan, X-propagation, flat
-# timing), then the two tops, then the layout targets, whose IR figure
-# reads every level's sign-off report, and the floorplan comparison. The
-# revision's top starts once the base's top has run SIGNOFF_TOP_STAGGER
-# seconds and the machine has SIGNOFF_TOP_MEMORY_GB available: a whole run
-# of a top holds about 27 GB in its first three quarters of an hour, and
-# two such runs together would not fit the machine. Every step runs even
-# when one fails, and the target fails if any did.
-SIGNOFF_TOP_STAGGER   ?= 1200
-SIGNOFF_TOP_MEMORY_GB ?= 30
-
+# timing), then the two tops one after the other, then the layout targets,
+# whose IR figure reads every level's sign-off report, and the floorplan
+# comparison. A top's run holds its 12 to 15 GB sign-off process for the
+# whole run and up to about 31 GB in its first half hour, so two together
+# do not fit the machine's 47 GB. Every step runs even when one fails, and
+# the target fails if any did.
 signoff:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)) $(HANDOFF) $(HANDOFF_WORK) $(CHECK_DIR) $(RECLAIM)
 	$(MAKE) --no-print-directory -j3 $(foreach level,$(LEVELS),views-$(level)) \
@@ -227,11 +223,8 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j5 signoff-csc_bank signoff-csc_miss reclaim-signoff-csc_bank \
 	    handoff reclaim-handoff checks CHECKS_RUN="check-scan check-xprop check-flat-timing" || status=1; \
-	( sleep $(SIGNOFF_TOP_STAGGER); \
-	  until [ $$(awk '/^MemAvailable:/ { print int($$2 / 1048576) }' /proc/meminfo) -ge $(SIGNOFF_TOP_MEMORY_GB) ]; do sleep 60; done; \
-	  $(MAKE) --no-print-directory reclaim-signoff-csc_top ) & revision=$$!; \
 	$(MAKE) --no-print-directory signoff-csc_top || status=1; \
-	wait $$revision || status=1; \
+	$(MAKE) --no-print-directory reclaim-signoff-csc_top || status=1; \
 	$(MAKE) --no-print-directory checks CHECKS_RUN=check-targets || status=1; \
 	$(MAKE) --no-print-directory compare-floorplans || status=1; \
 	exit $$status
