@@ -207,22 +207,26 @@ $(foreach level,$(LEVELS),$(eval $(call flow_signoff,$(level))))
 # From a clean checkout: every level of both revisions is rebuilt to GDS and
 # its views, three layouts at a time (the revision's bank follows the base's
 # bank, whose final DEF is its floorplan, and the revision's top follows the
-# base's top, whose routed database it takes over). The three partitions
-# are then judged side by side, beside the hand-off files of both revisions
-# and the checks that need no sign-off report (scan, X-propagation, flat
-# timing), then the two tops one after the other, then the layout targets,
-# whose IR figure reads every level's sign-off report, and the floorplan
-# comparison. A top's run holds its 12 to 15 GB sign-off process for the
-# whole run and up to about 31 GB in its first half hour, so two together
-# do not fit the machine's 47 GB. Every step runs even when one fails, and
-# the target fails if any did.
+# base's top, whose routed database it takes over). The four partition runs
+# (the revision's miss partition is the base's layout, judged against the
+# revision's RTL) are then judged side by side, beside the hand-off files
+# of both revisions, then the checks that need no sign-off report (scan,
+# X-propagation, flat timing of both revisions), then the two tops one
+# after the other, then the layout targets, whose IR figure reads every
+# level's sign-off report, and the floorplan comparison. A top's run holds
+# its sign-off process of 12 to 19 GB for the whole run and up to about
+# 33 GB in its first half hour, so two together do not fit the machine's
+# 47 GB, nor does the flat timing beside one. Every step runs even when one
+# fails, and the target fails if any did.
 signoff:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)) $(HANDOFF) $(HANDOFF_WORK) $(CHECK_DIR) $(RECLAIM)
 	$(MAKE) --no-print-directory -j3 $(foreach level,$(LEVELS),views-$(level)) \
 	    $(foreach level,$(RECLAIM_REUSED),reclaim-reuse-$(level))
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j5 signoff-csc_bank signoff-csc_miss reclaim-signoff-csc_bank \
-	    handoff reclaim-handoff checks CHECKS_RUN="check-scan check-xprop check-flat-timing" || status=1; \
+	$(MAKE) --no-print-directory -k -j6 signoff-csc_bank signoff-csc_miss \
+	    $(foreach level,$(FLOW_PARTITIONS),reclaim-signoff-$(level)) handoff reclaim-handoff || status=1; \
+	$(MAKE) --no-print-directory checks CHECKS_RUN="check-scan check-xprop check-flat-timing" || status=1; \
+	$(MAKE) --no-print-directory reclaim-checks CHECKS_RUN=check-flat-timing || status=1; \
 	$(MAKE) --no-print-directory signoff-csc_top || status=1; \
 	$(MAKE) --no-print-directory reclaim-signoff-csc_top || status=1; \
 	$(MAKE) --no-print-directory checks CHECKS_RUN=check-targets || status=1; \

@@ -14,8 +14,10 @@ RECLAIM_SOURCES := $(filter-out doc/images/% runs/%,$(shell git ls-files 2> /dev
 RECLAIM_CHANGED := csc_bank
 
 # Levels whose RTL the drop leaves as it is. Their build folders in the copy
-# and sign-off reports are links to the base's, so the copy reads the
-# base's netlist, layout, views and sign-off report. The unpacked Liberty
+# are links to the base's, so the copy reads the base's netlist, layout and
+# views. Each is judged again in the copy all the same: its bench is the
+# top's, which reads the whole RTL, so the base's sign-off run of it does
+# not hold for the revision's RTL. The unpacked Liberty
 # files are linked to the base's as well: copies of the copy's own would be
 # newer than the carried levels' netlists, and the copy's make would then
 # synthesize those again, into the base's build folder.
@@ -43,7 +45,7 @@ $(RECLAIM)/.tree: $(RECLAIM_PATCHES) $(RECLAIM_SOURCES) eco/reclaim/reclaim.mk
 	done
 	for level in $(RECLAIM_CARRIED); do \
 	    ln -sfn ../../$$level $(RECLAIM)/build/$$level; \
-	    ln -sfn ../../signoff_$$level $(RECLAIM)/build/signoff_$$level; \
+	    if [ -L $(RECLAIM)/build/signoff_$$level ]; then rm $(RECLAIM)/build/signoff_$$level; fi; \
 	done
 	rm -rf $(RECLAIM)/build/lib
 	ln -sfn ../../lib $(RECLAIM)/build/lib
