@@ -67,9 +67,13 @@ Figure                                Min    Max
 ``bench_sweep_lines_per_epoch_idle``  25
 ====================================  =====  =====
 
-The miss partition is carried over. In the copy its build folder and its
-sign-off report are links to the base's, and the copy's make never remakes
-it. The top's RTL is unchanged, since its decoder already passes every bank
+The miss partition's layout is carried over. In the copy its build folder
+is a link to the base's, and the copy's make never remakes it. Its sign-off
+run is the copy's own (``csc_miss-reclaim``, patch ``55-miss-signoff``): the
+partition is tested by the top's bench, which reads the whole RTL, so the
+base's run of it does not hold for the revision. A first release run took
+the base's run over, and the revision top's ``levels`` check failed on it
+(*Release Run of Both Revisions*, section 2). The top's RTL is unchanged, since its decoder already passes every bank
 register address to the bank. The sweep's constants were kept out of
 the common package, which the miss partition and the top read as well, so
 that their sources stay exactly the base's.
@@ -400,5 +404,9 @@ Router violations                                       0
 A run of the top's ``slack`` and ``electrical`` checks on the ECO's layout
 (development build) then passed both, with setup +46.6 ps, hold +10.3 ps and
 13 of 13 electrical items. The pending row of the setup miss was removed,
-as sign-off asked once nothing failed under it. The revision top's whole
-sign-off run is the release run's (*Release 1.0*, section 2).
+as sign-off asked once nothing failed under it. The revision top's
+whole sign-off run in the release run at ``2c2dbe0`` (``signoff-3r``)
+passed 28 checks, with setup +46.6 ps, hold +10.3 ps, DRC 0, and a
+``frozen`` count of 18 cells resized and none added, moved or removed, and
+failed ``levels`` on the carried miss partition's run (*Release Run of Both
+Revisions*, sections 2 and 3).

@@ -62,3 +62,14 @@ signoff-5,csc_miss,sign-off,49345,13067,9374,,0.002,0,0.005,0,0,route-6 at 380b0
 signoff-5,csc_top,sign-off,86050,18740,74552,,0.054,0,0.010,2,0,top-19 at 380b0e4 with --record in make signoff; SIGNOFF PASS (29 checks; levels read both partitions' signoff-5 PASS runs)
 reclaim-route-3,csc_bank,GDS,30109,6948,7676,,0.015,0,0.007,0,0,"reclaim-route-2 with every port buffered at its pin (eco/reclaim/25-ports.patch); 1 gcell edge one track over at the first route, none after the repairs; floorplan comparison clean"
 signoff-2r,csc_bank,sign-off,30109,6948,7676,,0.015,0,0.005,0,0,"reclaim-route-3 (port buffers of eco/reclaim/25-ports.patch) with --record; SIGNOFF PASS csc_bank-reclaim (28 checks; goals 5 of 5; frozen passes against the base DEF)"
+route-9,csc_bank,GDS,27349,6535,7283,8.6,0.019,0,0.003,0,0,release run at 2c2dbe0 from a clean checkout; DEF identical to the development build's
+route-7,csc_miss,GDS,49345,13067,9374,5.7,0.003,0,0.003,0,0,release run at 2c2dbe0 from a clean checkout; DEF identical to the development build's
+top-20,csc_top,GDS,86050,18740,74552,4.0,0.050,0,0.010,2,0,release run at 2c2dbe0 on route-9 and route-7 views; DEF identical to the development build's
+reclaim-route-4,csc_bank,GDS,30109,6948,7676,,0.015,0,0.007,0,0,release run at 2c2dbe0 on route-9's final DEF as floorplan; DEF identical to reclaim-route-3's
+"reclaim-top-1",csc_top,ECO,86050,18740,,,0.0205,0,0.0098,,0,"release run at 2c2dbe0: top-20's routed database with the cfg_wdata[15:3] ECO; 18 inverters resized in place, 0 nets routed again; flow's extraction (setup from -0.061)"
+signoff-6,csc_bank,sign-off,27349,6535,7283,,0.019,0,0.008,0,0,route-9 at 2c2dbe0 with --record in make signoff; SIGNOFF PASS (28 checks)
+signoff-6,csc_miss,sign-off,49345,13067,9374,,0.002,0,0.005,0,0,route-7 at 2c2dbe0 with --record in make signoff; SIGNOFF PASS (28 checks)
+signoff-3r,csc_bank,sign-off,30109,6948,7676,,0.015,0,0.005,0,0,"reclaim-route-4 at 2c2dbe0 with --record in make signoff; SIGNOFF PASS csc_bank-reclaim (28 checks, goals 5 of 5)"
+signoff-3r,csc_top,sign-off,86050,18740,,,0.047,0,0.010,,0,"reclaim-top-1 at 2c2dbe0 with --record in make signoff; SIGNOFF FAIL csc_top-reclaim: 28 checks pass, levels fails on the base's miss run, whose bench read the bank's RTL"
+signoff-4r,csc_miss,sign-off,49345,13067,9374,,0.002,0,0.005,0,0,"route-7's layout (carried) judged in the revision's copy at ec467c2 (development build) with --record; SIGNOFF PASS csc_miss-reclaim (27 checks) with the revision's bench"
+signoff-6,csc_top,sign-off,86050,18740,74552,,0.054,0,0.010,2,0,"top-20 at 2c2dbe0 with --record, run again alone after make signoff's first run of it was stopped for memory; SIGNOFF PASS (29 checks)"

@@ -74,3 +74,50 @@ csc_bank-reclaim,setup_slack_ns,0.015385
 csc_bank-reclaim,synth_cells,22655
 csc_bank-reclaim,timed_endpoints,29972
 csc_bank-reclaim,wire_length_um,290626
+csc_top-reclaim,bench_cycles,5733
+csc_top-reclaim,bench_hit_latency_cycles,9
+csc_top-reclaim,bench_hit_ops_per_cycle,8
+csc_top-reclaim,bench_sweep_hit_latency_cycles,9
+csc_top-reclaim,bench_sweep_hit_ops_per_cycle,8
+csc_top-reclaim,bench_sweep_latency_cycles,12
+csc_top-reclaim,bench_sweep_lines_per_epoch_idle,25.6
+csc_top-reclaim,bench_sweep_lines_per_epoch_saturated,0
+csc_top-reclaim,bench_sweep_saturated_ops_per_cycle,1
+csc_top-reclaim,bench_workload_end_ns,4305.9
+csc_top-reclaim,bench_workload_start_ns,2401.9
+csc_top-reclaim,cell_area_um2,12970.8
+csc_top-reclaim,core_area_um2,137163
+csc_top-reclaim,die_area_um2,138764
+csc_top-reclaim,excepted_endpoints,1478
+csc_top-reclaim,exceptions,20
+csc_top-reclaim,hold_slack_ns,0.010307
+csc_top-reclaim,max_delays_ns,12.202
+csc_top-reclaim,period_ns,0.952
+csc_top-reclaim,power_mw,496.015
+csc_top-reclaim,setup_slack_ns,0.046632
+csc_top-reclaim,synth_cells,70501
+csc_top-reclaim,timed_endpoints,79136
+csc_top-reclaim,wire_length_um,1.11569e+06
+csc_miss-reclaim,bench_cycles,5733
+csc_miss-reclaim,bench_hit_latency_cycles,9
+csc_miss-reclaim,bench_hit_ops_per_cycle,8
+csc_miss-reclaim,bench_sweep_hit_latency_cycles,9
+csc_miss-reclaim,bench_sweep_hit_ops_per_cycle,8
+csc_miss-reclaim,bench_sweep_latency_cycles,12
+csc_miss-reclaim,bench_sweep_lines_per_epoch_idle,25.6
+csc_miss-reclaim,bench_sweep_lines_per_epoch_saturated,0
+csc_miss-reclaim,bench_sweep_saturated_ops_per_cycle,1
+csc_miss-reclaim,bench_workload_end_ns,4305.9
+csc_miss-reclaim,bench_workload_start_ns,2401.9
+csc_miss-reclaim,cell_area_um2,8481.39
+csc_miss-reclaim,core_area_um2,13335.3
+csc_miss-reclaim,die_area_um2,13839.2
+csc_miss-reclaim,excepted_endpoints,4
+csc_miss-reclaim,exceptions,4
+csc_miss-reclaim,hold_slack_ns,0.005298
+csc_miss-reclaim,period_ns,0.952
+csc_miss-reclaim,power_mw,37.4154
+csc_miss-reclaim,setup_slack_ns,0.002281
+csc_miss-reclaim,synth_cells,39146
+csc_miss-reclaim,timed_endpoints,54548
+csc_miss-reclaim,wire_length_um,345981
