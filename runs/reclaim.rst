@@ -50,10 +50,14 @@ Patch         Change
               below.
 ============  ===============================================================
 
-The reference model is unchanged. It does not place sweep slots, which
-depend on traffic, and the scoreboard checks the sweep by the invariants of
-*Credit State Cache: Specification*, section 11.10. The Murphi models leave
-the sweep out.
+Patch ``40-model`` adds the sweep to the reference model (its registers
+and the clamp of one VOQ at a visit; a caller places each sweep slot among
+the operations, since the slots depend on traffic) and a Murphi model of
+the sub-bank pipeline with the sweep as one more operation
+(``pipeline_reclaim.m``, 3,671,351 states in 193 s under ``make
+reclaim-model``), whose counterexamples stand as cases under
+``tests/cases``. The testbench's scoreboard checks the sweep by the
+invariants of *Credit State Cache: Specification*, section 11.10.
 
 The goals of the revision are given below. The bench reports each figure
 with the sweep enabled on every sub-bank.
@@ -224,8 +228,10 @@ they are in the base, so the edge stays open.
 
 The sign-off figures of both revisions are given below. The base revision's
 figures are those of its run of record, and the revision's those of the
-whole sign-off run of its bank partition. The miss partition's sign-off is
-the base's, carried over.
+whole sign-off run of its bank partition. The miss partition's layout is
+the base's, carried over, and judged again against the revision's bench
+(``csc_miss-reclaim``). Every level of both revisions passed in the release
+run of release 1.0 (*Release Runs of Both Revisions*, section 2).
 
 Base revision, run of record:
 

@@ -1,145 +1,177 @@
-=============================
-Release Run of Both Revisions
-=============================
+==============================
+Release Runs of Both Revisions
+==============================
 
-Release 1.0 is to hold both revisions of the credit state cache, the base
-and the credit reclaim revision, each signed off at every level on one
-floorplan. Its first release run, one ``make signoff`` on a clean checkout
-of commit ``2c2dbe0``, signed off every level of the base and the
-revision's bank, and showed two faults in the run's own order, both since
-fixed. Release 1.0 is therefore not made, and the run is to be repeated
-at a later commit.
+Release 1.0 holds both revisions of the credit state cache, the base and
+the credit reclaim revision, each signed off at every level on one
+floorplan. It was made by one ``make signoff`` on a clean checkout of
+commit ``4d52a4a`` (section 1), which gave SIGNOFF PASS at every level of
+both revisions, and in which every own check and the floorplan comparison
+passed. An earlier release run, at commit ``2c2dbe0``, showed two faults in
+the run's own order, both fixed before the second run (section 5).
 
 1. The run
 ==========
 
-``make signoff`` ran in a clean clone of ``2c2dbe0`` with an empty build
-folder, from 06:26 to 09:50. The phases are listed below.
+``make signoff`` ran in a clean clone of ``4d52a4a`` with an empty build
+folder, from 12:05 to 16:59, beside nothing else. Its phases, read from
+its log and the times of its folders, are listed below.
 
 ======================================================  ======  ======
 Phase                                                   Start   End
 ======================================================  ======  ======
-Layout of both revisions, three levels at a time        06:26   06:38
-Sign-off of the three partitions, hand-off files of     06:38   07:32
-both revisions, scan, X-propagation and flat timing
-Base top's sign-off (stopped by the kernel, below)      07:32   08:05
-Revision top's sign-off                                 07:54   09:49
-Layout targets and floorplan comparison                 09:50   10:10
-Base top's sign-off, run again alone                    09:48   11:29
+Layout of both revisions, three levels at a time,       12:05   12:21
+with the revision top's ECO
+Sign-off of the four partition runs side by side, and   12:21   13:15
+the hand-off files of both revisions
+Scan, X-propagation and the flat timing of both         13:15   13:35
+revisions
+Base top's sign-off, alone                              13:35   15:22
+Revision top's sign-off, alone                          15:22   16:58
+Layout targets and floorplan comparison                 16:58   16:59
 ======================================================  ======  ======
+
+Used memory, logged every 30 s, peaked at 37.9 GB of 47 while the four
+partition runs and the hand-off files ran side by side, and at 29.8
+GB during the tops, one at a time.
 
 Every layout equals the development build's byte for byte: the synthesized
 netlists and final DEFs of the base's ``csc_bank``, ``csc_miss`` and
-``csc_top`` (``route-9``, ``route-7``, ``top-20``) and of the revision's
-``csc_bank`` (``reclaim-route-4``) and ECO'd ``csc_top``
-(``reclaim-top-1``). The revision top's ECO printed the same report as in
-the development build: 18 inverters resized in place, 0 nets routed again,
-setup +20.50 ps by the router's extraction.
+``csc_top`` (``route-10``, ``route-8``, ``top-21``) and of the revision's
+``csc_bank`` (``reclaim-route-5``) and ECO'd ``csc_top``
+(``reclaim-top-2``), and so also those of the first release run.
 
-2. Faults of the run's order
-============================
-
-The run started the revision top's sign-off 20 minutes after the base
-top's, once 30 GB were free, and a CI run was started beside it at 07:41.
-The two tops then held their first-phase memory together. Used memory,
-logged every 15 s, reached 48.3 GB of 48.3 at 08:05:51, and the kernel's
-out-of-memory killer stopped the base top's sign-off process (11.9 GB)
-33 minutes into its run. The revision top's run went on alone and peaked
-at 32.8 GB, of which its sign-off process held up to 19 GB. The base top's
-sign-off was run again alone in the same build (``make signoff-csc_top
-FLOW_SIGNOFF_J_csc_top=10``), and then the run's last two steps (``make
-checks CHECKS_RUN=check-targets``, ``make compare-floorplans``). Commit
-``6781177`` runs the two tops one after the other.
-
-The revision top's run passed 28 checks and failed ``levels`` on the miss
-partition, as below.
-
-.. code-block:: text
-
-   FAIL  levels       1 of 2 items passed, 0 s
-           fail csc_miss: build/signoff_csc_miss/report.json says PASS, but
-           changed since: rtl/csc_subbank.sv, rtl/csc_bank_counter.sv,
-           rtl/csc_bank_cfg.sv, rtl/csc_bank.sv
-   SIGNOFF FAIL csc_top-reclaim (not signed off): 28 passed; failed: levels;
-   not applicable: lock, antenna, rebuilt, faults, record
-
-The copy had taken the base's sign-off run of the miss partition over with
-its layout. The partition is tested where it stands, by the top's bench,
-which reads the whole RTL, the bank's included, so the base's run does not
-hold for the revision's RTL. Commits ``697284b`` and ``ec467c2`` judge the
-miss partition again in the copy, as ``csc_miss-reclaim``
-(``eco/reclaim/55-miss-signoff.patch``), with the revision's bench: the
-sweep's RTL, the reclaim cases and the ``config,reclaim`` run. A
-``[frozen]`` table was tried and left out, since its start would be the
-partition's own final DEF, which sign-off refuses. ``make signoff`` runs
-this run beside the other partitions.
-
-3. Sign-off
+2. Sign-off
 ===========
 
-The sign-off runs of the release run are given below (``signoff-6`` for
-the base, ``signoff-3r`` for the revision, each with ``--record``). The
-base top's row is its second run, alone, which took 101 minutes on ten
-threads.
+The sign-off runs are given below (``signoff-7`` for the base,
+``signoff-5r`` for the revision, each with ``--record``). The revision's
+miss run is ``csc_miss-reclaim``: the base's miss layout against the
+revision's bench.
 
-==================  ========  ===========  =========  =========  ========  =====  ==========
-Level               Verdict   Checks       Setup SS   Hold FF    Power     IR     Cells
-==================  ========  ===========  =========  =========  ========  =====  ==========
-csc_bank            PASS      28           +18.6 ps   +7.6 ps    104.5 mW  0.81%  27,349
-csc_miss            PASS      28           +2.3 ps    +5.3 ps    37.4 mW   0.78%  49,345
-csc_top             PASS      29           +53.9 ps   +10.3 ps   494.6 mW  1.90%  86,050
-csc_bank-reclaim    PASS      28           +15.4 ps   +5.2 ps    104.8 mW  0.81%  30,109
-csc_top-reclaim     FAIL      28, 1 fail   +46.6 ps   +10.3 ps   496.0 mW  1.91%  86,050
-==================  ========  ===========  =========  =========  ========  =====  ==========
+==================  ========  ======  =========  =========  ========  =====  ======
+Level               Verdict   Checks  Setup SS   Hold FF    Power     IR     Cells
+==================  ========  ======  =========  =========  ========  =====  ======
+csc_bank            PASS      28      +18.6 ps   +7.6 ps    104.5 mW  0.81%  27,349
+csc_miss            PASS      28      +2.3 ps    +5.3 ps    37.4 mW   0.78%  49,345
+csc_top             PASS      29      +53.9 ps   +10.3 ps   494.6 mW  1.90%  86,050
+csc_bank-reclaim    PASS      28      +15.4 ps   +5.2 ps    104.8 mW  0.81%  30,109
+csc_miss-reclaim    PASS      27      +2.3 ps    +5.3 ps    37.4 mW   0.78%  49,345
+csc_top-reclaim     PASS      29      +46.6 ps   +10.3 ps   496.0 mW  1.91%  86,050
+==================  ========  ======  =========  =========  ========  =====  ======
 
-The base's figures equal those of its run of record at ``380b0e4``
-(``signoff-5``), and the revision bank's those of ``signoff-2r``. The
-revision top's ``frozen`` check counted 18 cells resized and no cell
-added, moved or removed, and no net routed again, against the base's
-final DEF. Its goals passed 7 of 7. Its checks, shortened, follow.
+Each figure equals that of the same level in the first release run
+(``signoff-6``, ``signoff-3r``) and in the development build
+(``signoff-4r`` for the revision's miss run), and ``runs/signoff.csv``
+did not change. The base top's run took 107 minutes, about 60 of them in
+the DRC deck's 288 windows, and the revision top's 96. The revision top's
+``levels`` check now finds both partition runs passing (the revision's
+bank and miss runs), and its ``frozen`` check counts 18 cells resized and
+none added, removed or moved against the base's final DEF. Its coverage was
+99.3% of lines and 98.9% of branches, its mutants 28 of 30 and 20 of 20,
+and its bench took 875 s from the run's start to pass. Its run, shortened,
+follows.
 
 .. code-block:: text
 
-   PASS  design 14 of 14, bench 16 of 16, coverage 3 of 3 (99.3% / 98.9%)
-   PASS  mutants 2 of 2 (28 of 30, 20 of 20), gatesim 24 of 24, equiv 6 of 6
-   PASS  rtl 6 of 6, structure 7 of 7, crossings 9 of 9, frozen 4 of 4
-   PASS  placement 4 of 4, macros 11 of 11, grid 7 of 7, routing 6 of 6
-   PASS  power 4 of 4, ir 2 of 2, drc 3 of 3, lvs 7 of 7, corners 11 of 11
-   PASS  parasitics 3 of 3, slack 42 of 42, clocks 16 of 16, electrical 13 of 13
-   PASS  sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3, goals 7 of 7
-   FAIL  levels 1 of 2
+   PASS  frozen       4 of 4 items passed, 583 s
+   PASS  slack        42 of 42 items passed, 706 s
+   PASS  bench        16 of 16 items passed, 875 s
+   PASS  coverage     3 of 3 items passed, 1390 s
+   PASS  mutants      2 of 2 items passed, 2967 s
+   PASS  drc          3 of 3 items passed, 5750 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       24 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS csc_top-reclaim: 29 passed; not applicable: lock, antenna,
+   rebuilt, faults, record
 
-4. Own checks, hand-off files and floorplans
+3. Own checks, hand-off files and floorplans
 ============================================
 
-Scan (13 chains shifted, 0 wrong), X-propagation (5 control outputs of RTL
-and netlist, 0 unknown) and flat timing (func slow setup +15.5 ps, hold
-+5.9 ps at the fast corner) passed in the run. The layout targets passed as well (SLVT 6.4%, utilization 0.580 and 0.620,
-channels 9.88 and 10.02 um, port-register insertion -14.1 to +11.0 ps,
-244,791 cells, 43 memories). Since the base top's report was missing when
-they ran, their IR figure took the top's own estimate, VSS 1.99% + 0.81% =
-2.80% (VDD 2.57%) against 3%, where ``checks-5`` read 1.90% from the
-sign-off report. The check was not run again after the base top's second
-run. The
-revision's flat timing, run in the development build's copy on the same
-DEFs, passed with setup +15.5 ps and hold +5.9 ps.
+Scan (13 chains of the top shifted, 0 wrong; 2 chains of each partition),
+X-propagation (5 control outputs of RTL and netlist, 0 unknown) and flat
+timing passed (``checks-7``). Flat timing across the levels read, for the
+base, func slow setup +15.5 ps and fast hold +5.9 ps, and for the
+revision the same two figures; shift mode's hold was +20.3 ps (base) and
++21.8 ps (revision) at the slow corner and +5.9 ps at the fast. The layout
+targets, run after both tops, read:
+SLVT 6.4% (15,594 of 244,791 cells), utilization 0.580 and 0.620 of
+the partitions' cores (0.636 and 0.697 in the layout), plain channels 9.88
+and 10.02 um, port-register insertion -14.1 to +11.0 ps from the top's mean
+at the slow corner, 244,791 cells and 43 memories, and IR from the sign-off
+reports: VSS 1.90% + 0.81% = 2.71% and VDD 1.81% + 0.80% = 2.62% for the
+top and a bank, against 3%.
 
 Both revisions' hand-off files were written for every level: GDS, LEF,
 Liberty of each corner, netlist, SPEF and a stand-alone SDC for each mode
-and corner. The revision's stand-alone SDCs were compared with the
-project's in the development build (``make reclaim-check-handoff-sdc``): all
-18 runs agreed within 0.000 ps. The floorplan comparison read both revisions' final DEFs at every level
-and found no difference in die, core, rows, blocks, halos, pins, grid or
-blockages (at the top: 3,445 rows, four bank and one miss partition, 957
-pins, 18,992 VDD and 19,040 VSS grid wires).
+and corner. The floorplan comparison read both revisions' final DEFs at
+every level and found no difference:
+at the top, 3,445 rows, four bank and one miss partition, 957 pins
+(985 shapes), 18,992 VDD and 19,040 VSS grid wires and 2 placement
+blockages; in the bank, 639 rows, 10 memories, 551 pins and 10 placement
+blockages; in the miss partition, 429 rows, 3 memories and 1,431 pins.
 
-5. Open
+4. How it is rebuilt
+====================
+
+``make signoff`` from a clean checkout of ``4d52a4a`` (or of the commit
+that records this run, which changes only the records) remakes every
+result above. It needs about five hours on this machine's 15 cores and
+47 GB, with the two tops one after the other.
+
+5. The first release run, at ``2c2dbe0``
+========================================
+
+The first release run (06:26 to 11:29 the same day, with ``signoff-6``,
+``signoff-3r`` and checks named ``checks-6``) rebuilt the same layouts and gave the figures above at every
+base level and at the revision's bank. It showed two faults of the run's
+own order.
+
+* It started the revision top's sign-off 20 minutes after the base top's,
+  and a CI run was started beside them. Used memory reached 48.3 GB of
+  48.3, and the kernel's out-of-memory killer stopped the base top's
+  sign-off process 33 minutes into its run. That run was repeated alone
+  and passed. Commit ``6781177`` runs the two tops one after the other.
+* The revision took the base's miss sign-off over with its layout. The
+  miss partition is tested where it stands, by the top's bench, which reads
+  the whole RTL, the bank's included, so the revision top failed
+  ``levels``:
+
+  .. code-block:: text
+
+     FAIL  levels       1 of 2 items passed, 0 s
+             fail csc_miss: build/signoff_csc_miss/report.json says PASS, but
+             changed since: rtl/csc_subbank.sv, rtl/csc_bank_counter.sv,
+             rtl/csc_bank_cfg.sv, rtl/csc_bank.sv
+     SIGNOFF FAIL csc_top-reclaim (not signed off): 28 passed; failed: levels;
+     not applicable: lock, antenna, rebuilt, faults, record
+
+  Commits ``697284b`` and ``ec467c2`` judge the miss partition again in the
+  copy, as ``csc_miss-reclaim`` (``eco/reclaim/55-miss-signoff.patch``),
+  with the revision's bench. A ``[frozen]`` table was tried for it and left
+  out, since its start would be the partition's own final DEF, which
+  sign-off refuses.
+
+Its layout targets read the top's IR from the top's own estimate (2.80%
+VSS against 3%), since the base top's report was missing when they ran.
+The second run runs them after both tops.
+
+6. Open
 =======
 
-* The revision top's whole run on the revision's own miss partition run.
-  That run (``csc_miss-reclaim``, ``signoff-4r``, in the development
-  build's copy at commit ``ec467c2``, on the same miss layout) gave SIGNOFF
-  PASS: 27 checks, setup +2.3 ps, hold +5.3 ps, coverage 99.0% / 98.5%,
-  mutants 29 of 30 and 18 of 20, with the revision's bench.
-* A release run of both revisions from a clean checkout, with the tops one
-  after the other. By this run's phases it takes about five hours.
+Release 1.0 is signed off at every level of both revisions. The items
+below stay open or listed; the README gives each with its record.
+
+* The base's ``config`` run fails unchanged on the revision, since 0x208 is
+  now a sub-bank's sweep control register; the revision's run reads 0x20F
+  as the unmapped address (``runs/reclaim.rst``, section 6).
+* The revision bank's utilization is 61.1% of the fixed core at synthesis,
+  against about 63%, and the drop adds 9.5% cell area, against about 8%.
+* The top's global route ends with 2 gcell edges one track over capacity,
+  which the detailed router clears.
+* Three mutant survivors, the IR figure as a bound, and the bench's time
+  close to its 40 s limit.
+* The lock check is not applicable in the revision's copy, which has no
+  reference folder beside it.

@@ -73,3 +73,14 @@ signoff-3r,csc_bank,sign-off,30109,6948,7676,,0.015,0,0.005,0,0,"reclaim-route-4
 signoff-3r,csc_top,sign-off,86050,18740,,,0.047,0,0.010,,0,"reclaim-top-1 at 2c2dbe0 with --record in make signoff; SIGNOFF FAIL csc_top-reclaim: 28 checks pass, levels fails on the base's miss run, whose bench read the bank's RTL"
 signoff-4r,csc_miss,sign-off,49345,13067,9374,,0.002,0,0.005,0,0,"route-7's layout (carried) judged in the revision's copy at ec467c2 (development build) with --record; SIGNOFF PASS csc_miss-reclaim (27 checks) with the revision's bench"
 signoff-6,csc_top,sign-off,86050,18740,74552,,0.054,0,0.010,2,0,"top-20 at 2c2dbe0 with --record, run again alone after make signoff's first run of it was stopped for memory; SIGNOFF PASS (29 checks)"
+route-10,csc_bank,GDS,27349,6535,7283,8.6,0.019,0,0.003,0,0,release run of release 1.0 at 4d52a4a from a clean checkout; DEF identical to route-9's
+route-8,csc_miss,GDS,49345,13067,9374,5.7,0.003,0,0.003,0,0,release run of release 1.0 at 4d52a4a from a clean checkout; DEF identical to route-7's
+top-21,csc_top,GDS,86050,18740,74552,4.0,0.050,0,0.010,2,0,release run of release 1.0 at 4d52a4a on route-10 and route-8 views; DEF identical to top-20's
+reclaim-route-5,csc_bank,GDS,30109,6948,7676,,0.015,0,0.007,0,0,release run of release 1.0 at 4d52a4a on route-10's final DEF as floorplan; DEF identical to reclaim-route-4's
+reclaim-top-2,csc_top,ECO,86050,18740,,,0.0205,0,0.0098,,0,release run of release 1.0 at 4d52a4a: top-21's routed database with the cfg_wdata[15:3] ECO; DEF identical to reclaim-top-1's
+signoff-7,csc_bank,sign-off,27349,6535,7283,,0.019,0,0.008,0,0,route-10 at 4d52a4a with --record in make signoff; SIGNOFF PASS (28 checks)
+signoff-7,csc_miss,sign-off,49345,13067,9374,,0.002,0,0.005,0,0,route-8 at 4d52a4a with --record in make signoff; SIGNOFF PASS (28 checks)
+signoff-7,csc_top,sign-off,86050,18740,74552,,0.054,0,0.010,2,0,top-21 at 4d52a4a with --record in make signoff; SIGNOFF PASS (29 checks)
+signoff-5r,csc_bank,sign-off,30109,6948,7676,,0.015,0,0.005,0,0,reclaim-route-5 at 4d52a4a with --record in make signoff; SIGNOFF PASS csc_bank-reclaim (28 checks)
+signoff-5r,csc_miss,sign-off,49345,13067,9374,,0.002,0,0.005,0,0,route-8's layout (carried) at 4d52a4a with --record in make signoff; SIGNOFF PASS csc_miss-reclaim (27 checks) with the revision's bench
+signoff-5r,csc_top,sign-off,86050,18740,,,0.047,0,0.010,,0,reclaim-top-2 at 4d52a4a with --record in make signoff; SIGNOFF PASS csc_top-reclaim (29 checks; levels on signoff-5r's bank and miss runs)
