@@ -194,7 +194,10 @@ output slots. A pass takes 256 x 5 = 1,280 cycles with nothing to reclaim and
 1,388 cells give 246.0 um2 per sub-bank, and the bank's core utilization
 becomes (3,792.1 + 492.1 + 2,809.0) / 11,384.1 = 62.3%, or 68.6% when scaled
 to the cells of the signed-off base layout. The new registers take offsets
-0x08 to 0x0F of each sub-bank's existing window of 32.
+0x08 to 0x0F of each sub-bank's existing window of 32. They were later
+moved to offsets 0x10 to 0x16 (*Credit State Cache: Ports and Registers*,
+section 7.4), since the base's ``config`` testbench run reads offset 0x08
+as unmapped and must pass unchanged on the revision.
 
 The faults found are listed below with the fixes taken into the plan.
 

@@ -724,23 +724,25 @@ sub-bank. An operation that is replayed after a tag correction is counted
 once.
 
 In the reclaim revision each sub-bank also has the sweep's registers below,
-and offsets 0x0F to 0x1F are unmapped. A write keeps only the bits named,
-and the other bits read zero.
+at offsets 0x10 to 0x16. Offsets 0x08 to 0x0F and 0x17 to 0x1F stay
+unmapped in both revisions, so software written for the base sees the same
+map on the reclaim revision. A write keeps only the bits named, and the
+other bits read zero.
 
 ======  ============================  ======  ==========  =====================================================
 Offset  Name                          Access  Reset       Contents
 ======  ============================  ======  ==========  =====================================================
-0x08    ``BANK_RECLAIM_CTRL``         RW      0x00000000  ``[0]`` sweep enable
-0x09    ``BANK_RECLAIM_THRESHOLD``    RW      0x00007FFF  ``[14:0]`` threshold ``T``, 0 to 32,767
-0x0A    ``BANK_RECLAIM_EPOCH``        RW      0x00000FFF  ``[15:0]`` ``EPOCH``, an epoch of (``EPOCH`` + 1) x 256
+0x10    ``BANK_RECLAIM_CTRL``         RW      0x00000000  ``[0]`` sweep enable
+0x11    ``BANK_RECLAIM_THRESHOLD``    RW      0x00007FFF  ``[14:0]`` threshold ``T``, 0 to 32,767
+0x12    ``BANK_RECLAIM_EPOCH``        RW      0x00000FFF  ``[15:0]`` ``EPOCH``, an epoch of (``EPOCH`` + 1) x 256
                                                           ``clk`` cycles, 256 to 16,777,216
-0x0B    ``BANK_SWEEP_STATUS``         RO      0x00000000  ``[8:0]`` next word to visit (4 x set + 2 x way +
+0x13    ``BANK_SWEEP_STATUS``         RO      0x00000000  ``[8:0]`` next word to visit (4 x set + 2 x way +
                                                           half, where half 0 holds classes 0 and 1),
                                                           ``[9]`` pass in progress, ``[10]`` next pass due
                                                           when this one completes
-0x0C    ``BANK_SWEEP_OVERRUNS``       RO      0           ``[15:0]`` epochs that ended during a pass
-0x0D    ``BANK_RECLAIM_RETURNS``      RO      0           ``CREDIT_RETURN`` messages of the sweep
-0x0E    ``BANK_RECLAIM_CREDITS``      RO      0           credits returned by the sweep, the sum of the
+0x14    ``BANK_SWEEP_OVERRUNS``       RO      0           ``[15:0]`` epochs that ended during a pass
+0x15    ``BANK_RECLAIM_RETURNS``      RO      0           ``CREDIT_RETURN`` messages of the sweep
+0x16    ``BANK_RECLAIM_CREDITS``      RO      0           credits returned by the sweep, the sum of the
                                                           payloads of its messages
 ======  ============================  ======  ==========  =====================================================
 

@@ -91,9 +91,8 @@ diff -ruN a/rtl/csc_bank.sv b/rtl/csc_bank.sv
    );
  
  endmodule
-diff -ruN a/rtl/csc_bank_cfg.sv b/rtl/csc_bank_cfg.sv
---- a/rtl/csc_bank_cfg.sv	2026-12-25 01:05:52.411777830 +0000
-+++ b/rtl/csc_bank_cfg.sv	2026-12-25 02:32:33.889149528 +0000
+--- a/rtl/csc_bank_cfg.sv	2026-12-25 17:29:10.000000000 +0000
++++ b/rtl/csc_bank_cfg.sv	2026-12-25 17:51:01.826359404 +0000
 @@ -6,6 +6,7 @@
  // arrives, a write with the register's value after the write.
  module csc_bank_cfg
@@ -172,7 +171,7 @@ diff -ruN a/rtl/csc_bank_cfg.sv b/rtl/csc_bank_cfg.sv
        .scan_en   (scan_en),
        .increment ({1'b0, count_tag_corrected[s]}),
 -      .value     (value[s][BANK_TAG_CORRECTED[2:0]])
-+      .value     (value[s][BANK_TAG_CORRECTED[3:0]])
++      .value     (value[s][bank_slot(BANK_TAG_CORRECTED)])
      );
  
      csc_bank_counter u_tag_uncorrectable (
@@ -181,7 +180,7 @@ diff -ruN a/rtl/csc_bank_cfg.sv b/rtl/csc_bank_cfg.sv
        .scan_en   (scan_en),
        .increment ({1'b0, count_tag_uncorrectable[s]}),
 -      .value     (value[s][BANK_TAG_UNCORRECTABLE[2:0]])
-+      .value     (value[s][BANK_TAG_UNCORRECTABLE[3:0]])
++      .value     (value[s][bank_slot(BANK_TAG_UNCORRECTABLE)])
      );
  
      csc_bank_counter u_data_corrected (
@@ -190,7 +189,7 @@ diff -ruN a/rtl/csc_bank_cfg.sv b/rtl/csc_bank_cfg.sv
        .scan_en   (scan_en),
        .increment (2'(count_data_corrected[s][0]) + 2'(count_data_corrected[s][1])),
 -      .value     (value[s][BANK_DATA_CORRECTED[2:0]])
-+      .value     (value[s][BANK_DATA_CORRECTED[3:0]])
++      .value     (value[s][bank_slot(BANK_DATA_CORRECTED)])
      );
  
      csc_bank_counter u_data_uncorrectable (
@@ -199,7 +198,7 @@ diff -ruN a/rtl/csc_bank_cfg.sv b/rtl/csc_bank_cfg.sv
        .scan_en   (scan_en),
        .increment (2'(count_data_uncorrectable[s][0]) + 2'(count_data_uncorrectable[s][1])),
 -      .value     (value[s][BANK_DATA_UNCORRECTABLE[2:0]])
-+      .value     (value[s][BANK_DATA_UNCORRECTABLE[3:0]])
++      .value     (value[s][bank_slot(BANK_DATA_UNCORRECTABLE)])
      );
  
      csc_bank_counter u_saturated (
@@ -208,7 +207,7 @@ diff -ruN a/rtl/csc_bank_cfg.sv b/rtl/csc_bank_cfg.sv
        .scan_en   (scan_en),
        .increment ({1'b0, count_saturated[s]}),
 -      .value     (value[s][BANK_SATURATED[2:0]])
-+      .value     (value[s][BANK_SATURATED[3:0]])
++      .value     (value[s][bank_slot(BANK_SATURATED)])
      );
  
      csc_bank_counter u_hits (
@@ -217,7 +216,7 @@ diff -ruN a/rtl/csc_bank_cfg.sv b/rtl/csc_bank_cfg.sv
        .scan_en   (scan_en),
        .increment ({1'b0, count_hit[s]}),
 -      .value     (value[s][BANK_HITS[2:0]])
-+      .value     (value[s][BANK_HITS[3:0]])
++      .value     (value[s][bank_slot(BANK_HITS)])
      );
  
      csc_bank_counter u_misses (
@@ -226,7 +225,7 @@ diff -ruN a/rtl/csc_bank_cfg.sv b/rtl/csc_bank_cfg.sv
        .scan_en   (scan_en),
        .increment ({1'b0, count_miss[s]}),
 -      .value     (value[s][BANK_MISSES[2:0]])
-+      .value     (value[s][BANK_MISSES[3:0]])
++      .value     (value[s][bank_slot(BANK_MISSES)])
      );
  
 -    assign value[s][BANK_ERR_INJECT[2:0]] = {{(CFG_DATA_W-3){1'b0}}, inject[s]};
@@ -245,7 +244,7 @@ diff -ruN a/rtl/csc_bank_cfg.sv b/rtl/csc_bank_cfg.sv
 +      .rst_n     (rst_n),
 +      .scan_en   (scan_en),
 +      .increment (count_returns[s]),
-+      .value     (value[s][BANK_RECLAIM_RETURNS[3:0]])
++      .value     (value[s][bank_slot(BANK_RECLAIM_RETURNS)])
 +    );
 +
 +    csc_bank_counter #(
@@ -255,15 +254,15 @@ diff -ruN a/rtl/csc_bank_cfg.sv b/rtl/csc_bank_cfg.sv
 +      .rst_n     (rst_n),
 +      .scan_en   (scan_en),
 +      .increment (count_credits[s]),
-+      .value     (value[s][BANK_RECLAIM_CREDITS[3:0]])
++      .value     (value[s][bank_slot(BANK_RECLAIM_CREDITS)])
 +    );
 +
-+    assign value[s][BANK_ERR_INJECT[3:0]]        = {{(CFG_DATA_W-3){1'b0}}, inject[s]};
-+    assign value[s][BANK_RECLAIM_CTRL[3:0]]      = {{(CFG_DATA_W-1){1'b0}}, sweep_enable[s]};
-+    assign value[s][BANK_RECLAIM_THRESHOLD[3:0]] = {{(CFG_DATA_W-15){1'b0}}, sweep_threshold[s]};
-+    assign value[s][BANK_RECLAIM_EPOCH[3:0]]     = {{(CFG_DATA_W-16){1'b0}}, sweep_epoch[s]};
-+    assign value[s][BANK_SWEEP_STATUS[3:0]]      = {{(CFG_DATA_W-11){1'b0}}, sweep_status[s]};
-+    assign value[s][BANK_SWEEP_OVERRUNS[3:0]]    = {{(CFG_DATA_W-16){1'b0}}, overruns};
++    assign value[s][bank_slot(BANK_ERR_INJECT)]        = {{(CFG_DATA_W-3){1'b0}}, inject[s]};
++    assign value[s][bank_slot(BANK_RECLAIM_CTRL)]      = {{(CFG_DATA_W-1){1'b0}}, sweep_enable[s]};
++    assign value[s][bank_slot(BANK_RECLAIM_THRESHOLD)] = {{(CFG_DATA_W-15){1'b0}}, sweep_threshold[s]};
++    assign value[s][bank_slot(BANK_RECLAIM_EPOCH)]     = {{(CFG_DATA_W-16){1'b0}}, sweep_epoch[s]};
++    assign value[s][bank_slot(BANK_SWEEP_STATUS)]      = {{(CFG_DATA_W-11){1'b0}}, sweep_status[s]};
++    assign value[s][bank_slot(BANK_SWEEP_OVERRUNS)]    = {{(CFG_DATA_W-16){1'b0}}, overruns};
    end
  
 +  assign sweep_write_data = request_wdata;
@@ -271,12 +270,14 @@ diff -ruN a/rtl/csc_bank_cfg.sv b/rtl/csc_bank_cfg.sv
    // --------------------------------------------------------------------------
    // Response
    // --------------------------------------------------------------------------
-@@ -147,11 +199,20 @@
+@@ -146,12 +198,21 @@
+   always_comb begin
      read_value = '0;
      for (int s = 0; s < SUB_BANKS; s++) begin
-       if (subbank_bit == 1'(s) && register_index < 5'(REGISTERS)) begin
+-      if (subbank_bit == 1'(s) && register_index < 5'(REGISTERS)) begin
 -        read_value = value[s][register_index[2:0]];
-+        read_value = value[s][register_index[3:0]];
++      if (subbank_bit == 1'(s) && !register_index[3] && bank_slot(register_index) < 4'(REGISTERS)) begin
++        read_value = value[s][bank_slot(register_index)];
        end
      end
      if (request_write && register_index == BANK_ERR_INJECT && int'(subbank_bit) < SUB_BANKS) begin
@@ -346,10 +347,9 @@ diff -ruN a/rtl/csc_bank_counter.sv b/rtl/csc_bank_counter.sv
      end
    end
  
-diff -ruN a/rtl/csc_reclaim_pkg.sv b/rtl/csc_reclaim_pkg.sv
 --- a/rtl/csc_reclaim_pkg.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/csc_reclaim_pkg.sv	2026-12-25 02:32:33.885700357 +0000
-@@ -0,0 +1,21 @@
++++ b/rtl/csc_reclaim_pkg.sv	2026-12-25 17:51:01.824674423 +0000
+@@ -0,0 +1,28 @@
 +// ============================================================================
 +// csc_reclaim_pkg.sv : credit reclaim sweep constants
 +// ============================================================================
@@ -361,14 +361,21 @@ diff -ruN a/rtl/csc_reclaim_pkg.sv b/rtl/csc_reclaim_pkg.sv
 +  // Sweep word pointer: 4 x set + 2 x way + half
 +  localparam int SWEEP_PTR_W = SET_W + 2;
 +
-+  // Sub-bank registers of the sweep: partition address [4:0]
-+  localparam logic [4:0] BANK_RECLAIM_CTRL      = 5'h08;  // RW, [0] sweep enable
-+  localparam logic [4:0] BANK_RECLAIM_THRESHOLD = 5'h09;  // RW, [14:0]
-+  localparam logic [4:0] BANK_RECLAIM_EPOCH     = 5'h0A;  // RW, [15:0], (EPOCH + 1) x 256 cycles
-+  localparam logic [4:0] BANK_SWEEP_STATUS      = 5'h0B;  // RO, [8:0] word, [9] pass, [10] start
-+  localparam logic [4:0] BANK_SWEEP_OVERRUNS    = 5'h0C;  // RO, [15:0]
-+  localparam logic [4:0] BANK_RECLAIM_RETURNS   = 5'h0D;
-+  localparam logic [4:0] BANK_RECLAIM_CREDITS   = 5'h0E;
++  // Sub-bank registers of the sweep: partition address [4:0]. Offsets 0x08 to
++  // 0x0F stay unmapped, as in the base, so that software written for the base
++  // reads the same map.
++  localparam logic [4:0] BANK_RECLAIM_CTRL      = 5'h10;  // RW, [0] sweep enable
++  localparam logic [4:0] BANK_RECLAIM_THRESHOLD = 5'h11;  // RW, [14:0]
++  localparam logic [4:0] BANK_RECLAIM_EPOCH     = 5'h12;  // RW, [15:0], (EPOCH + 1) x 256 cycles
++  localparam logic [4:0] BANK_SWEEP_STATUS      = 5'h13;  // RO, [8:0] word, [9] pass, [10] start
++  localparam logic [4:0] BANK_SWEEP_OVERRUNS    = 5'h14;  // RO, [15:0]
++  localparam logic [4:0] BANK_RECLAIM_RETURNS   = 5'h15;
++  localparam logic [4:0] BANK_RECLAIM_CREDITS   = 5'h16;
++
++  // Read-mux slot of a register: offsets 0x00 to 0x07, then 0x10 to 0x16
++  function automatic logic [3:0] bank_slot(input logic [4:0] register);
++    return {register[4], register[2:0]};
++  endfunction
 +
 +endpackage
 diff -ruN a/rtl/csc_subbank.sv b/rtl/csc_subbank.sv
