@@ -1,6 +1,5 @@
-diff -ruN a/flow/csc_bank/config.mk b/flow/csc_bank/config.mk
---- a/flow/csc_bank/config.mk	2026-12-25 01:50:21.199473402 +0000
-+++ b/flow/csc_bank/config.mk	2026-12-25 01:51:59.895029774 +0000
+--- a/flow/csc_bank/config.mk	2026-12-25 17:29:10.000000000 +0000
++++ b/flow/csc_bank/config.mk	2026-12-25 18:21:59.833123170 +0000
 @@ -19,8 +19,6 @@
  # in it.
  export DIE_AREA            = 0 0 67.88 174.8
@@ -10,7 +9,7 @@ diff -ruN a/flow/csc_bank/config.mk b/flow/csc_bank/config.mk
  
  # ----------------------------------------------------------------------------
  # Placement
-@@ -41,3 +39,18 @@
+@@ -41,3 +39,26 @@
  export GLOBAL_PLACEMENT_ARGS  = -routability_target_rc_metric 0.9
  
  include $(dir $(DESIGN_CONFIG))../partition.mk
@@ -29,6 +28,14 @@ diff -ruN a/flow/csc_bank/config.mk b/flow/csc_bank/config.mk
 +export FROZEN_DEF          = $(DESIGN_HOME)/../../$(DESIGN_NAME)/final/$(DESIGN_NAME).def
 +export FOOTPRINT_TCL       = $(DESIGN_HOME)/frozen/frozen_floorplan.tcl
 +export MACRO_PLACEMENT_TCL =
++
++# ----------------------------------------------------------------------------
++# Final report
++# ----------------------------------------------------------------------------
++# The last setup misses of the routed bank, outputs whose launch register
++# is clocked late, are closed by a threshold swap in place before the final
++# files are written (flow/eco/eco_vt_swap.tcl).
++export PRE_FINAL_REPORT_TCL = $(DESIGN_HOME)/eco/eco_vt_swap.tcl
 diff -ruN a/flow/csc_top/config.mk b/flow/csc_top/config.mk
 --- a/flow/csc_top/config.mk	2026-12-25 01:50:21.203539981 +0000
 +++ b/flow/csc_top/config.mk	2026-12-25 01:50:25.884557262 +0000
