@@ -46,6 +46,9 @@ Patch         Change
               (``sweep_line_stall``) and E2 (``sweep_overrun_saturate``,
               16.8 million cycles) and the model's ``replay_behind_fill``.
 60-top-eco    The timing ECO of the reused top (section 7).
+65-bank-eco   A threshold swap in place on the routed bank's last setup
+              misses, run in its final report before the final files are
+              written (section 8).
 50-goals      Goals of the revision in both sign-off configurations, listed
               below.
 ============  ===============================================================
@@ -77,7 +80,7 @@ run is the copy's own (``csc_miss-reclaim``, patch ``55-miss-signoff``): the
 partition is tested by the top's bench, which reads the whole RTL, so the
 base's run of it does not hold for the revision. A first release run took
 the base's run over, and the revision top's ``levels`` check failed on it
-(*Release Run of Both Revisions*, section 2). The top's RTL is unchanged, since its decoder already passes every bank
+(*Release Runs of Both Revisions*, section 2). The top's RTL is unchanged, since its decoder already passes every bank
 register address to the bank. The sweep's constants were kept out of
 the common package, which the miss partition and the top read as well, so
 that their sources stay exactly the base's.
@@ -231,7 +234,8 @@ figures are those of its run of record, and the revision's those of the
 whole sign-off run of its bank partition. The miss partition's layout is
 the base's, carried over, and judged again against the revision's bench
 (``csc_miss-reclaim``). Every level of both revisions passed in the release
-run of release 1.0 (*Release Runs of Both Revisions*, section 2).
+run at ``4d52a4a`` (*Release Runs of Both Revisions*, section 2). The
+revision with its registers moved was signed off again (section 8).
 
 Base revision, run of record:
 
@@ -294,14 +298,13 @@ and the revision's list starts at bit 16.
 6. Failed and open
 ==================
 
-* The base's ``config`` run fails unchanged on the revision. It reads
-  0x208 as an unmapped address, and in the revision that address is the
-  sweep's control register of a sub-bank (*Credit State Cache: Ports and
-  Registers*, section 7.4). The revision's testbench takes 0x20F in its
-  place.
+* The base's ``config`` run failed unchanged on the revision while the
+  sweep's registers stood at offsets 0x08 to 0x0E. They were moved to 0x10
+  to 0x16, and the revision was laid out and signed off again (section 8).
 * The drop measured 9.5% more cell area at synthesis, against the
   requirement's estimate of about 8% and the specification's 8.6%. The
   fixed core still holds it at 61.1%, and the layout ends at 67%.
+  After the register move the figures are 9.6% and 61.2% (section 8).
 * The revision bank's first global route was clean, but timing repair left
   3 gcell edges one track over and power recovery 1 (section 4). Each had
   free tracks, and the detailed router routed them with no violation.
@@ -414,5 +417,129 @@ as sign-off asked once nothing failed under it. The revision top's
 whole sign-off run in the release run at ``2c2dbe0`` (``signoff-3r``)
 passed 28 checks, with setup +46.6 ps, hold +10.3 ps, DRC 0, and a
 ``frozen`` count of 18 cells resized and none added, moved or removed, and
-failed ``levels`` on the carried miss partition's run (*Release Run of Both
+failed ``levels`` on the carried miss partition's run (*Release Runs of Both
 Revisions*, sections 2 and 3).
+
+8. Register map moved
+=====================
+
+The base's ``config`` run reads offset 0x08 of a sub-bank (address 0x208)
+as unmapped, and with the sweep's registers at offsets 0x08 to 0x0E it
+failed unchanged on the revision. The registers now stand at offsets 0x10
+to 0x16, and offsets 0x08 to 0x0F and 0x17 to 0x1F stay unmapped in both
+revisions (*Credit State Cache: Ports and Registers*, section 7.4). The
+configuration block reads them through a 15-entry mux whose slot is
+``{offset[4], offset[2:0]}``. The revision's ``config,reclaim`` run is the
+base's ``config`` case followed by the reclaim cases, and its
+``sweep_registers`` case now also reads and writes offsets 0x08 and 0x17 of
+every sub-bank. The reference model and its tests take the same map.
+
+With the moved map, all twelve runs of the revision's bench and the base's
+``config`` run alone passed in the copy. The same bench on the copy with
+the old offsets put back into the RTL failed both configuration runs, as
+below.
+
+.. code-block:: text
+
+   +test=config          BENCH FAIL 5 errors, first: CFG_RSP 208=00000001, expected 00000000 under mask ffffffff
+   +test=config,reclaim  BENCH FAIL 428 errors, first: sweep register 211 reads 00000000, expected 00007fff
+
+The bank was laid out again on the base's floorplan (``reclaim-route-6``).
+Its synthesis gives 22,721 cells and 6,948 registers (22,665 before), and
+the fixed core's utilization is 61.2% (4,154.6 um2 of cells with flops at
+scan size, against 4,152.1 um2). The layout differs from ``reclaim-route-5``
+from placement on. The flow's final report then missed setup at two bank
+outputs, by 2.76 ps at ``mreq_data[54]`` and 0.54 ps at ``mreq_data[35]``.
+Both launch registers are clocked 56 ps after the register that the port
+budgets count from (281.6 ps against 225.6 ps), and each path ends in the
+BUFx4 that the port step puts beside the pin, an LVT cell held by
+``dont_touch``. Setup repair after global routing stopped at -11.9 ps on
+these outputs, where every other cell of the path was already SLVT.
+
+Patch ``65-bank-eco`` closes them with a threshold swap in the bank's final
+report session (``flow/eco/eco_vt_swap.tcl``), on the filled and routed
+database before the final files are written. It extracts the wires, takes
+each endpoint below +10 ps, and swaps the combinational cells of its worst
+path to their SLVT twins where the twin's pins cover the old ones, so that
+no wire changes. A swap that leaves hold below the lower of the hold before
+and +5 ps is taken back. It swapped 23 port buffers, from BUFx4 LVT to
+SLVT, and took nothing back.
+
+.. code-block:: text
+
+   Setup WNS     -2.76 ps before,     3.32 ps after
+   Hold WNS       7.62 ps before,     7.62 ps after (floor 5.00 ps)
+   Cells swapped: 23; path sets taken back: 0
+
+Sign-off times the same outputs from its own reference register on the
+final netlist (268.0 ps), so its worst setup path is the ``mrsp_data``
+input path, as in the base, and not these outputs. The figures of the new
+layout are compared below.
+
+===========================  ==========================  ==========================
+Figure                       ``reclaim-route-5``         ``reclaim-route-6``
+===========================  ==========================  ==========================
+Cells after synthesis        22,665                      22,721
+Cells at the end             30,109                      30,244
+Design area at the end       7,676 um2                   7,729 um2
+Setup, flow's final report   +15.5 ps                    +3.3 ps (-2.8 before the
+                                                         threshold swap)
+Hold, flow's final report    +6.6 ps                     +7.6 ps
+First global route           0 edges over                4 edges one track over,
+                                                         each with free tracks
+Router violations            0                           0
+Equivalence with the RTL     EQUIVALENT                  EQUIVALENT (16 s)
+Sign-off, setup SS           +15.4 ps (``signoff-5r``)   +16.4 ps (``signoff-6r``)
+Sign-off, hold FF            +5.2 ps                     +6.9 ps
+Power, workload              104.8 mW                    104.9 mW
+===========================  ==========================  ==========================
+
+The four over-capacity edges of the first route lie at x 50.2 to 51.3 um
+and y 82.7 to 97.5 um (vertical, capacity 20 and 23, usage one more). The
+incremental routes of the repairs stored no markers of their own, and the
+detailed router ended with no violation. The routed check passed (setup
++3.32 ps, hold +7.62 ps, 0 violations, 0 unrouted nets), and the
+floorplan comparison of the two revisions stayed clean at every level.
+
+The bank's whole sign-off run in the copy (``signoff-6r``, with
+``--record``) passed 28 checks in about 25 minutes, among them ``frozen``, ``bench``
+(15 of 15 items, 833 s), ``mutants`` and ``goals`` (5 of 5). The miss
+partition's run against the revision's bench (``csc_miss-reclaim``)
+passed 27 checks with the same figures as before (setup +2.3 ps, hold
++5.3 ps, mutants 29 of 30 and 18 of 20), since its layout is the base's.
+
+The bank's draw left the same six survivors as ``signoff-5r``. Three lie
+in the sweep, each in one sub-bank: bit 7 of ``epoch_count - epoch_step``
+stuck at 0, ``s4_valid && s4_sweep`` stuck at 0 in ``sweep_busy``, and
+``enable_rise || restart`` stuck at 0 as the condition that starts a
+pass. The other three (the victim check's ``!hit``, bit 4 of an ECC
+syndrome constant, ``s1_normal`` in ``s1_write``) are the base bank's. No
+better test has been written for the sweep's three, and they stay listed.
+
+The reused top took the new bank's views. Its timing ECO found 9 endpoints
+missing setup by up to 35.27 ps on the ``cfg_wdata[15:3]`` wires, where the
+earlier bank's views gave 61.04 ps, and resized 9 inverters in place
+(``reclaim-top-3``): setup +20.74 ps and hold +9.81 ps by the flow's
+extraction, no cell added or moved, no net routed again and 0 router
+violations. The revision top's whole sign-off run (``signoff-6r``) then
+passed 29 checks: setup +42.4 ps, hold +10.3 ps, power 496.3 mW, IR
+1.91%, DRC 0, coverage 99.3% of lines and 98.9% of branches, mutants 28 of
+30 and 20 of 20, ``frozen`` with 9 cells resized and none added, moved or
+removed, and ``levels`` on the two partition runs above. The flat timing
+check in the copy (``checks-8``) read setup +15.5 ps and hold +5.9 ps
+across the three levels, as before the move. The stand-alone hand-off SDCs gave the
+project's slack within 0.000 ps in all 18 runs of the revision's levels,
+modes and corners (``make reclaim-check-handoff-sdc``).
+
+The last lines of the three sign-off runs follow.
+
+.. code-block:: text
+
+   SIGNOFF PASS csc_bank-reclaim: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS csc_miss-reclaim: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS csc_top-reclaim: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+All runs of this section were made in the development build at commit
+``f392202``, not in a release run from a clean checkout.

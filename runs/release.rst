@@ -2,13 +2,17 @@
 Release Runs of Both Revisions
 ==============================
 
-Release 1.0 holds both revisions of the credit state cache, the base and
-the credit reclaim revision, each signed off at every level on one
-floorplan. It was made by one ``make signoff`` on a clean checkout of
-commit ``4d52a4a`` (section 1), which gave SIGNOFF PASS at every level of
-both revisions, and in which every own check and the floorplan comparison
-passed. An earlier release run, at commit ``2c2dbe0``, showed two faults in
-the run's own order, both fixed before the second run (section 5).
+Release 1.0 is to hold both revisions of the credit state cache, the base
+and the credit reclaim revision, each signed off at every level on one
+floorplan. One ``make signoff`` on a clean checkout of commit ``4d52a4a``
+(section 1) gave SIGNOFF PASS at every level of both revisions, and every
+own check and the floorplan comparison passed in it. After that run the
+reclaim revision's sweep registers were moved to other offsets, which
+changes the revision bank's RTL and layout (section 7). Release 1.0 is
+therefore to be made again from a commit that holds the move. The base's
+sources, layouts and figures are not changed by it. An earlier release
+run, at commit ``2c2dbe0``, showed two faults in the run's own order, both
+fixed before the second run (section 5).
 
 1. The run
 ==========
@@ -161,12 +165,13 @@ The second run runs them after both tops.
 6. Open
 =======
 
-Release 1.0 is signed off at every level of both revisions. The items
-below stay open or listed; the README gives each with its record.
+The run at ``4d52a4a`` signed off every level of both revisions. The items
+below stayed open or listed after it; the README gives each with its
+record.
 
-* The base's ``config`` run fails unchanged on the revision, since 0x208 is
-  now a sub-bank's sweep control register; the revision's run reads 0x20F
-  as the unmapped address (``runs/reclaim.rst``, section 6).
+* The base's ``config`` run failed unchanged on the revision, since 0x208
+  was a sub-bank's sweep control register (closed after the run, section
+  7).
 * The revision bank's utilization is 61.1% of the fixed core at synthesis,
   against about 63%, and the drop adds 9.5% cell area, against about 8%.
 * The top's global route ends with 2 gcell edges one track over capacity,
@@ -175,3 +180,15 @@ below stay open or listed; the README gives each with its record.
   close to its 40 s limit.
 * The lock check is not applicable in the revision's copy, which has no
   reference folder beside it.
+
+7. After the run
+================
+
+The sweep's registers were moved from offsets 0x08 to 0x0E to offsets 0x10
+to 0x16 of each sub-bank, so that the base's ``config`` run passes
+unchanged on the revision (*Credit Reclaim Revision*, section 8). The
+revision bank was laid out again (``reclaim-route-6``), the reused top's
+ECO was run again on its views (``reclaim-top-3``), and every level of the
+revision was signed off again in the development build (``signoff-6r``).
+No file of the base changed. Release 1.0 needs one more ``make signoff``
+on a clean checkout of a commit that holds the move.

@@ -84,3 +84,8 @@ signoff-7,csc_top,sign-off,86050,18740,74552,,0.054,0,0.010,2,0,top-21 at 4d52a4
 signoff-5r,csc_bank,sign-off,30109,6948,7676,,0.015,0,0.005,0,0,reclaim-route-5 at 4d52a4a with --record in make signoff; SIGNOFF PASS csc_bank-reclaim (28 checks)
 signoff-5r,csc_miss,sign-off,49345,13067,9374,,0.002,0,0.005,0,0,route-8's layout (carried) at 4d52a4a with --record in make signoff; SIGNOFF PASS csc_miss-reclaim (27 checks) with the revision's bench
 signoff-5r,csc_top,sign-off,86050,18740,,,0.047,0,0.010,,0,reclaim-top-2 at 4d52a4a with --record in make signoff; SIGNOFF PASS csc_top-reclaim (29 checks; levels on signoff-5r's bank and miss runs)
+reclaim-route-6,csc_bank,GDS,30244,6948,7729,,0.0033,0,0.0076,4,0,"development build at f392202 on route-10's final DEF as floorplan, sweep registers at offsets 0x10-0x16; final report -0.0028 before the threshold swap of 23 port buffers; first route 4 edges one track over"
+reclaim-top-3,csc_top,ECO,86050,18740,,,0.0207,0,0.0098,,0,"development build at f392202: top-21's routed database with the cfg_wdata[15:3] ECO on reclaim-route-6's views; 9 inverters resized, -0.0353 before"
+signoff-6r,csc_bank,sign-off,30244,6948,7729,,0.016,0,0.007,4,0,reclaim-route-6 at f392202 with --record (development build); SIGNOFF PASS csc_bank-reclaim (28 checks)
+signoff-6r,csc_miss,sign-off,49345,13067,9374,,0.002,0,0.005,0,0,route-8's layout (carried) at f392202 with --record (development build); SIGNOFF PASS csc_miss-reclaim (27 checks) with the revision's bench
+signoff-6r,csc_top,sign-off,86050,18740,,,0.042,0,0.010,,0,reclaim-top-3 at f392202 with --record (development build); SIGNOFF PASS csc_top-reclaim (29 checks; levels on signoff-6r's bank and miss runs)

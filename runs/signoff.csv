@@ -62,18 +62,18 @@ csc_bank-reclaim,bench_sweep_lines_per_epoch_saturated,0
 csc_bank-reclaim,bench_sweep_saturated_ops_per_cycle,1
 csc_bank-reclaim,bench_workload_end_ns,4305.9
 csc_bank-reclaim,bench_workload_start_ns,2401.9
-csc_bank-reclaim,cell_area_um2,4819.96
+csc_bank-reclaim,cell_area_um2,4873.1
 csc_bank-reclaim,core_area_um2,7779.38
 csc_bank-reclaim,die_area_um2,11865.4
 csc_bank-reclaim,excepted_endpoints,4
 csc_bank-reclaim,exceptions,4
-csc_bank-reclaim,hold_slack_ns,0.005244
+csc_bank-reclaim,hold_slack_ns,0.006901
 csc_bank-reclaim,period_ns,0.952
-csc_bank-reclaim,power_mw,104.847
-csc_bank-reclaim,setup_slack_ns,0.015385
-csc_bank-reclaim,synth_cells,22655
+csc_bank-reclaim,power_mw,104.928
+csc_bank-reclaim,setup_slack_ns,0.016374
+csc_bank-reclaim,synth_cells,22711
 csc_bank-reclaim,timed_endpoints,29972
-csc_bank-reclaim,wire_length_um,290626
+csc_bank-reclaim,wire_length_um,285937
 csc_top-reclaim,bench_cycles,5733
 csc_top-reclaim,bench_hit_latency_cycles,9
 csc_top-reclaim,bench_hit_ops_per_cycle,8
@@ -93,8 +93,8 @@ csc_top-reclaim,exceptions,20
 csc_top-reclaim,hold_slack_ns,0.010307
 csc_top-reclaim,max_delays_ns,12.202
 csc_top-reclaim,period_ns,0.952
-csc_top-reclaim,power_mw,496.015
-csc_top-reclaim,setup_slack_ns,0.046632
+csc_top-reclaim,power_mw,496.343
+csc_top-reclaim,setup_slack_ns,0.042364
 csc_top-reclaim,synth_cells,70501
 csc_top-reclaim,timed_endpoints,79136
 csc_top-reclaim,wire_length_um,1.11569e+06
