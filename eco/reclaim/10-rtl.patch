@@ -91,6 +91,7 @@ diff -ruN a/rtl/csc_bank.sv b/rtl/csc_bank.sv
    );
  
  endmodule
+diff -ruN a/rtl/csc_bank_cfg.sv b/rtl/csc_bank_cfg.sv
 --- a/rtl/csc_bank_cfg.sv	2026-12-25 17:29:10.000000000 +0000
 +++ b/rtl/csc_bank_cfg.sv	2026-12-25 17:51:01.826359404 +0000
 @@ -6,6 +6,7 @@
@@ -347,6 +348,7 @@ diff -ruN a/rtl/csc_bank_counter.sv b/rtl/csc_bank_counter.sv
      end
    end
  
+diff -ruN a/rtl/csc_reclaim_pkg.sv b/rtl/csc_reclaim_pkg.sv
 --- a/rtl/csc_reclaim_pkg.sv	1970-01-01 00:00:00.000000000 +0000
 +++ b/rtl/csc_reclaim_pkg.sv	2026-12-25 17:51:01.824674423 +0000
 @@ -0,0 +1,28 @@

@@ -1,3 +1,4 @@
+diff -ruN a/flow/csc_bank/config.mk b/flow/csc_bank/config.mk
 --- a/flow/csc_bank/config.mk	2026-12-25 17:29:10.000000000 +0000
 +++ b/flow/csc_bank/config.mk	2026-12-25 18:21:59.833123170 +0000
 @@ -19,8 +19,6 @@
