@@ -509,12 +509,37 @@ passed 27 checks with the same figures as before (setup +2.3 ps, hold
 +5.3 ps, mutants 29 of 30 and 18 of 20), since its layout is the base's.
 
 The bank's draw left the same six survivors as ``signoff-5r``. Three lie
-in the sweep, each in one sub-bank: bit 7 of ``epoch_count - epoch_step``
-stuck at 0, ``s4_valid && s4_sweep`` stuck at 0 in ``sweep_busy``, and
-``enable_rise || restart`` stuck at 0 as the condition that starts a
-pass. The other three (the victim check's ``!hit``, bit 4 of an ECC
-syndrome constant, ``s1_normal`` in ``s1_write``) are the base bank's. No
-better test has been written for the sweep's three, and they stay listed.
+in the sweep of sub-bank 1: bit 7 of ``epoch_count - epoch_step`` stuck at
+0, ``s4_valid && s4_sweep`` stuck at 0 in ``sweep_busy``, and
+``enable_rise || restart`` stuck at 0 as the condition that starts a pass.
+The other three (the victim check's ``!hit``, bit 4 of an ECC syndrome
+constant, ``s1_normal`` in ``s1_write``) are the base bank's.
+
+A case was added to the ``config,reclaim`` run for the sweep's three
+(``sweep_epoch_long``, patch ``30-tb``, after ``signoff-6r``). On sub-bank
+1 it enables the sweep with EPOCH 0, writes EPOCH 128 within the first
+epoch, and reads the status and the overrun counter three times. At 1,000
+cycles the word must be at most one in five cycles
+(*Credit State Cache: Specification*, section 11.3). At 2,300 cycles the
+first pass must still run with the next pass due. At 6,400 cycles both
+passes must be over, with one overrun and no pass due, since the second
+epoch lasts 33,024 cycles. Each of the three mutants, written into the RTL
+of a copy, fails the run, as below, and the unchanged RTL passes it.
+
+.. code-block:: text
+
+   bit 7 of the decrement   sweep_epoch_long: 25 overruns in 6420 cycles, 1 expected
+   s4 term of sweep_busy    sweep_epoch_long: word 252 1010 cycles after the enable, at most 206 expected
+   pass start condition     sweep_epoch_long: BANK_SWEEP_STATUS 00000704 6420 cycles after the enable, no pass expected
+
+A run of the bank's ``bench`` and ``mutants`` checks alone on the same
+layout then passed 15 of 15 bench items and caught 28 of 30 mutants and
+19 of 20 control mutants, leaving only the base bank's three. The
+simulation took 32.5 s. A run of the ``coverage`` and ``gatesim`` checks
+alone passed as well, with 100% of lines and 99.6% of branches covered
+(the case reaches the two lines of the sweep that no run reached before)
+and 24 of 24 gate-level items. These are not whole sign-off runs: the
+revision's whole runs with the case are left to the next release run.
 
 The reused top took the new bank's views. Its timing ECO found 9 endpoints
 missing setup by up to 35.27 ps on the ``cfg_wdata[15:3]`` wires, where the
