@@ -538,8 +538,14 @@ layout then passed 15 of 15 bench items and caught 28 of 30 mutants and
 simulation took 32.5 s. A run of the ``coverage`` and ``gatesim`` checks
 alone passed as well, with 100% of lines and 99.6% of branches covered
 (the case reaches the two lines of the sweep that no run reached before)
-and 24 of 24 gate-level items. These are not whole sign-off runs: the
-revision's whole runs with the case are left to the next release run.
+and 24 of 24 gate-level items. The bank's whole sign-off run with the
+case (``signoff-7r``, commit ``51f2a88``, with ``--record``) then passed 28
+checks with the same timing, power and IR figures as ``signoff-6r``,
+coverage of 100% and 99.6%, and mutants 28 of 30 and 19 of 20. Its make
+rebuilt the bank's layout first, since the patch files were newer, and the
+final DEF, netlist, LEF and slow Liberty came out byte-identical to
+``reclaim-route-6``. The revision's miss and top runs with the case are
+left to the next release run.
 
 The reused top took the new bank's views. Its timing ECO found 9 endpoints
 missing setup by up to 35.27 ps on the ``cfg_wdata[15:3]`` wires, where the

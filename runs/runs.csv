@@ -89,3 +89,4 @@ reclaim-top-3,csc_top,ECO,86050,18740,,,0.0207,0,0.0098,,0,"development build at
 signoff-6r,csc_bank,sign-off,30244,6948,7729,,0.016,0,0.007,4,0,reclaim-route-6 at f392202 with --record (development build); SIGNOFF PASS csc_bank-reclaim (28 checks)
 signoff-6r,csc_miss,sign-off,49345,13067,9374,,0.002,0,0.005,0,0,route-8's layout (carried) at f392202 with --record (development build); SIGNOFF PASS csc_miss-reclaim (27 checks) with the revision's bench
 signoff-6r,csc_top,sign-off,86050,18740,,,0.042,0,0.010,,0,reclaim-top-3 at f392202 with --record (development build); SIGNOFF PASS csc_top-reclaim (29 checks; levels on signoff-6r's bank and miss runs)
+signoff-7r,csc_bank,sign-off,30244,6948,7729,,0.016,0,0.007,4,0,"reclaim-route-6 (rebuilt byte-identical) at 51f2a88 with --record (development build), bench with sweep_epoch_long; SIGNOFF PASS csc_bank-reclaim (28 checks; mutants 28 of 30, 19 of 20)"
