@@ -544,8 +544,11 @@ checks with the same timing, power and IR figures as ``signoff-6r``,
 coverage of 100% and 99.6%, and mutants 28 of 30 and 19 of 20. Its make
 rebuilt the bank's layout first, since the patch files were newer, and the
 final DEF, netlist, LEF and slow Liberty came out byte-identical to
-``reclaim-route-6``. The revision's miss and top runs with the case are
-left to the next release run.
+``reclaim-route-6``. The revision's miss and top runs with the case ran
+in the run of release 1.0 at ``7832b9f`` (``signoff-8r``), which passed
+at every level with the same timing, power and IR figures; the top's
+coverage rose to 99.4% of lines and 99.0% of branches
+(``runs/release.rst``, section 2).
 
 The reused top took the new bank's views. Its timing ECO found 9 endpoints
 missing setup by up to 35.27 ps on the ``cfg_wdata[15:3]`` wires, where the

@@ -90,3 +90,14 @@ signoff-6r,csc_bank,sign-off,30244,6948,7729,,0.016,0,0.007,4,0,reclaim-route-6 
 signoff-6r,csc_miss,sign-off,49345,13067,9374,,0.002,0,0.005,0,0,route-8's layout (carried) at f392202 with --record (development build); SIGNOFF PASS csc_miss-reclaim (27 checks) with the revision's bench
 signoff-6r,csc_top,sign-off,86050,18740,,,0.042,0,0.010,,0,reclaim-top-3 at f392202 with --record (development build); SIGNOFF PASS csc_top-reclaim (29 checks; levels on signoff-6r's bank and miss runs)
 signoff-7r,csc_bank,sign-off,30244,6948,7729,,0.016,0,0.007,4,0,"reclaim-route-6 (rebuilt byte-identical) at 51f2a88 with --record (development build), bench with sweep_epoch_long; SIGNOFF PASS csc_bank-reclaim (28 checks; mutants 28 of 30, 19 of 20)"
+route-11,csc_bank,GDS,27349,6535,7283,8.6,0.019,0,0.003,0,0,release run of release 1.0 at 7832b9f from a clean checkout; DEF identical to route-10's
+route-9,csc_miss,GDS,49345,13067,9374,5.7,0.003,0,0.003,0,0,release run of release 1.0 at 7832b9f from a clean checkout; DEF identical to route-8's
+top-22,csc_top,GDS,86050,18740,74552,4.0,0.050,0,0.010,2,0,release run of release 1.0 at 7832b9f on route-11 and route-9 views; DEF identical to top-21's
+reclaim-route-7,csc_bank,GDS,30244,6948,7729,,0.0033,0,0.0076,4,0,"release run of release 1.0 at 7832b9f on route-11's final DEF as floorplan, with the threshold swap of 23 port buffers; DEF identical to reclaim-route-6's"
+reclaim-top-4,csc_top,ECO,86050,18740,,,0.0207,0,0.0098,,0,"release run of release 1.0 at 7832b9f: top-22's routed database with the cfg_wdata[15:3] ECO on reclaim-route-7's views, 9 inverters resized; DEF identical to reclaim-top-3's"
+signoff-8,csc_bank,sign-off,27349,6535,7283,,0.019,0,0.008,0,0,route-11 at 7832b9f with --record in make signoff; SIGNOFF PASS (28 checks)
+signoff-8,csc_miss,sign-off,49345,13067,9374,,0.002,0,0.005,0,0,route-9 at 7832b9f with --record in make signoff; SIGNOFF PASS (28 checks)
+signoff-8,csc_top,sign-off,86050,18740,74552,,0.054,0,0.010,2,0,top-22 at 7832b9f with --record in make signoff; SIGNOFF PASS (29 checks)
+signoff-8r,csc_bank,sign-off,30244,6948,7729,,0.016,0,0.007,4,0,"reclaim-route-7 at 7832b9f with --record in make signoff, bench with sweep_epoch_long; SIGNOFF PASS csc_bank-reclaim (28 checks; mutants 28 of 30, 19 of 20)"
+signoff-8r,csc_miss,sign-off,49345,13067,9374,,0.002,0,0.005,0,0,"route-9's layout (carried) at 7832b9f with --record in make signoff; SIGNOFF PASS csc_miss-reclaim (27 checks) with the revision's bench and sweep_epoch_long"
+signoff-8r,csc_top,sign-off,86050,18740,,,0.042,0,0.010,,0,"reclaim-top-4 at 7832b9f with --record in make signoff, bench with sweep_epoch_long; SIGNOFF PASS csc_top-reclaim (29 checks; levels on signoff-8r's bank and miss runs; coverage 99.4%/99.0%)"
