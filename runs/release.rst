@@ -123,6 +123,14 @@ and 19,040 VSS grid wires and 2 placement blockages; in the bank, 639
 rows, 10 memories, 551 pins (741 shapes) and 10 placement blockages; in
 the miss partition, 429 rows, 3 memories and 1,431 pins.
 
+``make signoff`` does not compare the stand-alone SDCs with the project's.
+``make check-handoff-sdc`` and ``make reclaim-check-handoff-sdc`` ran on
+the run's build after it ended (02:56 to 03:27, four sessions at a time).
+In each revision's 18 runs of level, mode and corner, every worst slack,
+path group, clock and port of the stand-alone SDC equalled the project
+SDC's to 0.000 ps (``PASS  handoff-sdc: 18 runs, every slack within 1.0
+ps``, twice).
+
 4. How it is rebuilt
 ====================
 
