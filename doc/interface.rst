@@ -33,8 +33,9 @@ occupies bits ``[48*i+47 : 48*i]``.
 =====================  =====  =====  ========  ======================================================
 Port                   Dir    Width  Clock     Function
 =====================  =====  =====  ========  ======================================================
-``clk``                in     1                core clock, 0.952 ns
-``bs_clk``             in     1                backing-store clock, 1.25 ns, asynchronous to ``clk``
+``clk``                in     1                core clock, 0.952 ns or slower
+``bs_clk``             in     1                backing-store clock, 1.25 ns or slower, asynchronous
+                                               to ``clk``, at most 32 ``clk`` periods
 ``rst_n``              in     1      async     core reset, active low
 ``bs_rst_n``           in     1      async     backing-store reset, active low
 ``ing_valid``          in     4      clk       ingress lane valid
@@ -226,12 +227,13 @@ sequential application would not saturate.
 -----------------
 
 The cache holds no VOQ state of its own after reset, and every VOQ starts as
-the backing store holds it. The block takes a line from the store as it is,
-including its ``eligible`` bit. A ``VOQ_READ`` returns the state as stored,
-and ``eligible`` is recomputed only by the next ``REQUEST``, ``GRANT`` or
-``VOQ_WRITE`` on that VOQ, whose ``ELIG`` compares the new value with the
-stored bit. The testbench's store should therefore hold consistent states.
-The model vectors assume a store whose every line is zero.
+the backing store holds it. When a fill installs a line, ``eligible`` of each
+of its four VOQs is recomputed, and a ``VOQ_READ`` returns the recomputed bit.
+For a VOQ whose stored bit differs, ``ELIG`` with the new value is sent ahead
+of its other messages, also when the VOQ has no operation. Sequential
+application in section 5.4 starts with this recomputation, whose ``ELIG``
+belongs to the first segment of the VOQ. The model vectors assume a store
+whose every line is zero.
 
 3.4 Credit reclaim
 ------------------
@@ -363,7 +365,9 @@ The credits work as follows:
 * The block holds a command-credit counter, zero after ``bs_rst_n``. The
   store pulses ``bs_evict_credit`` once per free command slot, and the block
   sends a command only while the counter is above zero. The number of slots
-  is the store's choice, one or more.
+  is the store's choice, one or more. The store pulses its first credit
+  after a ``bs_rst_n`` no earlier than the cycle in which the block's first
+  ``bs_fill_credit`` pulse is high. Earlier pulses may be lost.
 * The block grants ``BS_FILL_CREDITS`` = 4 fill slots after ``bs_rst_n``, by
   four pulses of ``bs_fill_credit``, and then one pulse per fill consumed or
   dropped. Every fill gets its credit back, whether it matched or not.
@@ -428,9 +432,7 @@ Operations on a line that is being fetched      Merged as in section 5.4. The st
                                                 its messages follow those of the earlier operations.
 Hit after the fill of its line                  Exact. Every operation that reached the fetch before the line
                                                 was installed is applied before it.
-Fills returning out of order                    Each fill completes its own line. Messages of different
-                                                destinations follow the order of the fills, and per-VOQ order
-                                                is kept.
+Fills returning out of order                    Each fill completes its own line, and per-VOQ order is kept.
 Two fills for one set of one sub-bank           Both complete, the second installed after the first.
 Configuration against data                      Order free. A configuration packet takes effect at some point
                                                 among the data operations in flight, and counters are exact
@@ -519,15 +521,19 @@ only if ``eligible`` after the sum differs from ``eligible`` before it.
 Operations that reach the miss engine after the fill has returned are
 applied one at a time with their own messages.
 
-Which operations fall into a merged run depends on timing. A testbench that
-does not track residency cuts the VOQ's operations at every ``VOQ_READ``
-and ``VOQ_WRITE`` and checks ``ELIG`` per segment. Within each segment of
-``GRANT`` and ``REQUEST`` operations, the block sends the ``ELIG`` messages
-of sequential application with zero or more adjacent pairs removed. So the
-``ELIG`` values of one VOQ alternate, a segment never has more ``ELIG``
-messages than sequential application gives, and it has the same number
-modulo two. Every other message is exact. Where traffic only hits (the lines
-were filled earlier and have not been evicted), ``ELIG`` is exact too.
+Which operations fall into a merged run depends on timing. Each sub-bank has
+16 parked words for its lines being fetched, one per ``VOQ_READ`` and two per
+``VOQ_WRITE`` (32 with ``SUB_BANKS`` = 1). A query beyond them waits at issue,
+with every later operation of that sub-bank, until a fill returns words, and
+the waiting operations on the line of that fill are then applied one at a
+time. A testbench that does not track residency cuts the VOQ's operations at
+every ``VOQ_READ`` and ``VOQ_WRITE`` and checks ``ELIG`` per segment. Within
+each segment of ``GRANT`` and ``REQUEST`` operations, the block sends the
+``ELIG`` messages of sequential application with zero or more adjacent pairs
+removed. So the ``ELIG`` values of one VOQ alternate, a segment never has more
+``ELIG`` messages than sequential application gives, and it has the same
+number modulo two. Every other message is exact. Where traffic only hits (the
+lines were filled earlier and have not been evicted), ``ELIG`` is exact too.
 
 5.5 Output back-pressure
 ------------------------
@@ -694,7 +700,10 @@ Addr     Name                 Access  Reset        Contents
 0x003    ``CFG_BAD_OPCODE``   RO      0            ingress transfers with type 3, 6 or 7
 0x004    ``CFG_BS_DROPPED``   RO      0            fills dropped on ``bs_clk`` (old generation, or
                                                    arriving during a core reset), cleared only by
-                                                   ``bs_rst_n``, read up to about 10 ``clk`` cycles late
+                                                   ``bs_rst_n``, and a dropped fill is counted in every
+                                                   ``CFG_READ`` accepted 22 ``clk`` cycles or more
+                                                   after the ``bs_clk`` edge that transfers it, at the
+                                                   nominal periods
 =======  ===================  ======  ===========  ======================================================
 
 7.4 Sub-bank registers
@@ -710,7 +719,9 @@ Offset  Name                          Access  Contents
 0x01    ``BANK_TAG_UNCORRECTABLE``    RO      tag words found uncorrectable (both ways then invalidated)
 0x02    ``BANK_DATA_CORRECTED``       RO      data words corrected (a word corrected on a hit is
                                               written back and counted once)
-0x03    ``BANK_DATA_UNCORRECTABLE``   RO      data words found uncorrectable (used as read)
+0x03    ``BANK_DATA_UNCORRECTABLE``   RO      data words found uncorrectable, counted at every read of
+                                              the line until a ``REQUEST``, ``GRANT`` or ``VOQ_WRITE`` on
+                                              one of their two VOQs, or the install of a fill, writes them
 0x04    ``BANK_SATURATED``            RO      operations on a cached line that clamped a field
 0x05    ``BANK_ERR_INJECT``           RW      ``[0]`` arm, ``[1]`` data word (1) or tag word (0),
                                               ``[2]`` two bits, other bits zero
@@ -768,7 +779,9 @@ Index  Name                      Access  Contents
 0x00   ``MISS_DROPPED_FILLS``    RO      fills that matched no waiting entry
 0x01   ``MISS_SATURATED``        RO      merged runs and operations applied by the engine that clamped a field
 0x02   ``MISS_ENTRIES_USED``     RO      entries allocated now (a level, 0 to 128)
-0x03   ``MISS_READS_SENT``       RO      ``READ`` commands sent, resends included
+0x03   ``MISS_READS_SENT``       RO      ``READ`` commands issued by the miss engine, resends
+                                         included, and those discarded inside the block by a
+                                         backing-store reset
 0x04   ``MISS_WRITES_SENT``      RO      ``WRITE`` commands sent, resends not included
 =====  ========================  ======  ============================================================
 
@@ -820,7 +833,8 @@ Item                                             Value
 ===============================================  ==================================================
 Operations on hits                               8 per cycle (``SUB_BANKS`` = 2), 4 per cycle
                                                  (``SUB_BANKS`` = 1)
-Output messages                                  4 per cycle over all lanes
+Output messages                                  4 per cycle over all lanes (``SUB_BANKS`` = 2),
+                                                 2 per cycle (``SUB_BANKS`` = 1)
 Messages from one source                         at least one every second cycle
 Hit latency, port to port, without contention    at most 10 ``clk`` cycles
 ===============================================  ==================================================
