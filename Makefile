@@ -20,6 +20,7 @@ include tools/sim.mk
 -include model/murphi/model.mk
 -include tests/mutants/mutants.mk
 -include eco/reclaim/reclaim.mk
+-include tools/cases.mk
 
 # ----------------------------------------------------------------------------
 # Protocol and pipeline models (outside CI)
@@ -77,7 +78,7 @@ define ci_step
 	echo "=== $$state $(1) in $$(( $$(date +%s) - start )) s"
 endef
 
-ci_tests = $(addprefix tests-,$(LEVELS)) mutants reclaim-tests
+ci_tests = $(addprefix tests-,$(LEVELS)) mutants reclaim-tests cases
 ci_flow  = libs $(foreach level,$(LEVELS),$(addsuffix -$(level),synth place final routed early equiv)) floorplan \
            reclaim-tree $(addprefix reclaim-,$(foreach level,$(RECLAIM_CHANGED),routed-$(level) equiv-$(level)))
 ci_steps = $(ci_tests) $(ci_flow)
@@ -91,6 +92,11 @@ ci-tests-csc_top: ci-tests-csc_miss
 	$(call ci_step,tests-csc_top,signoff run signoff/csc_top.toml -j 4 --only $(ci_tests_only) --out build/ci/csc_top)
 ci-mutants: ci-tests-csc_top
 	$(call ci_step,mutants,signoff run signoff/csc_top.toml -j 6 --only mutants --out build/ci/csc_top_mutants)
+
+# Cases that need a build of their own (SUB_BANKS = 1, reset races in four
+# states), beside the sign-off test runs
+ci-cases:
+	$(call ci_step,cases,$(MAKE) --no-print-directory bench-cases)
 
 # The credit reclaim revision: its bench at the top, beside the mutants,
 # and the flow of each level that it changes, on the base's floorplan, with

@@ -365,7 +365,8 @@ The credits work as follows:
 * The block holds a command-credit counter, zero after ``bs_rst_n``. The
   store pulses ``bs_evict_credit`` once per free command slot, and the block
   sends a command only while the counter is above zero. The number of slots
-  is the store's choice, one or more. The store pulses its first credit
+  is the store's choice, one or more. The counter saturates at 31, so slots
+  beyond 31 stay unused. The store pulses its first credit
   after a ``bs_rst_n`` no earlier than the cycle in which the block's first
   ``bs_fill_credit`` pulse is high. Earlier pulses may be lost.
 * The block grants ``BS_FILL_CREDITS`` = 4 fill slots after ``bs_rst_n``, by
@@ -628,6 +629,15 @@ the rules below:
 ``bs_rst_n`` alone does not clear it. No command leaves in a cycle in which
 the generation changes, so every ``READ`` carries the generation that its
 fill is checked against. Dropped fills are counted in ``CFG_BS_DROPPED``.
+
+The store may hold a ``READ`` across any number of core resets. At a core
+reset the block records the generation of the ``READ`` commands still
+unanswered, with their number, in one of four records, and the generation
+skips every recorded value. A record frees when its last ``READ`` is
+answered, and every record clears at a backing-store reset. A core reset that
+finds all four records in use, while ``READ`` commands of the current
+generation are unanswered, holds every command until a record frees or those
+``READ`` commands are answered.
 
 6.5 Minimum lengths and times after release
 -------------------------------------------

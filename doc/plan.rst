@@ -582,7 +582,10 @@ A resend mark that is owed leaves first (section 6.3), then any ``WRITE``,
 then a ``READ``. No ``READ`` leaves while the victim of an ``EVICT`` waits for
 its ``WRITE``, so a ``WRITE`` passes every ``READ`` that waits and a ``READ``
 never passes an older ``WRITE``. The ``READ`` commands are picked round-robin
-over the eight sub-bank groups. With 16 slots held by outstanding ``READ``
+over the eight sub-bank groups. An entry whose first ``READ`` needs a slot is
+a candidate of its group only while a slot is free, so a resend, which keeps
+its slot, is still picked while every slot is reserved. With 16 slots held by
+outstanding ``READ``
 commands and a seventeenth waiting, the ``WRITE`` commands of the returning
 fills still leave and free their slots. An earlier ``READ`` of a line has
 always completed before the line can be evicted, so the store sees the
@@ -670,6 +673,15 @@ reset in the same cycle.
 register of their domain. That register clears at the assertion, so no
 transfer takes place at an edge where the logic behind the port is in reset.
 
+The assertion acts at once only on registers that the reset clears and on
+the port gates. The registers of the backing-store interface that keep their
+value across a reset (the crossings' pointers and words, the generation and
+its records) see the reset through one register of their own clock, which
+decides once an edge whether the reset came before that edge. On ``bs_clk``
+that register decides whether the command in the output slot completed its
+transfer, and the read pointer moves one edge later. A reset whose assertion
+falls on the edge of a transfer therefore sends that command again at worst.
+
 6.2 Core reset alone
 --------------------
 
@@ -685,7 +697,8 @@ command credits, and its ``clk`` side stays in flush until the ``bs_clk``
 side no longer sees the core reset. While the ``bs_clk`` side sees it, that
 side empties the command crossing (a command is delivered whole or not at
 all), clears the fill write pointer and drops every fill, returning its
-credit. The generation advances once (*Credit State Cache: Ports and
+credit. The generation advances once and skips the generations of
+``READ`` commands that the store still holds (*Credit State Cache: Ports and
 Registers*, section 6.4), so every fill of an older generation is dropped
 afterwards. The ``clk`` side clears the command write pointer only after the
 ``bs_clk`` side has seen the reset, so that side never delivers a half-seen

@@ -101,10 +101,21 @@ module csc_bsif_core
   // core reset. The command write pointer is cleared only once the store side
   // sees the reset, because the store side then ignores the pointer while it
   // settles and cannot deliver a half-seen command.
+  //
+  // The reset is asserted asynchronously. Registers that keep their value
+  // across it see it only through core_reset_q, which decides once an edge
+  // whether the reset came before that edge.
   logic flush;
+  logic core_reset_q;
+  logic flush_q;
 
   assign core_in_reset = !core_rst_n;
   assign flush         = !core_rst_n || store_ack;
+  assign flush_q       = core_reset_q || store_ack;
+
+  always_ff @(posedge clk) begin
+    core_reset_q <= !core_rst_n;
+  end
 
   // --------------------------------------------------------------------------
   // Backing-store reset: resend and void window
@@ -121,15 +132,15 @@ module csc_bsif_core
   logic [1:0]        cmd_kind;
   logic              mark_in;
 
-  assign resend_now  = store_reset_seen_q && !store_reset_seen && !flush;
+  assign resend_now  = store_reset_seen_q && !store_reset_seen && !flush_q;
   assign void_window = store_reset_seen || store_reset_seen_q || (marks_due != '0);
-  assign cmd_write   = bsc_valid && !flush;
+  assign cmd_write   = bsc_valid && !flush_q;
   assign cmd_kind    = bsc_data[1:0];
   assign mark_in     = cmd_write && (cmd_kind == BS_MARK);
 
   always_ff @(posedge clk) begin
     store_reset_seen_q <= store_reset_seen;
-    if (flush) begin
+    if (flush_q) begin
       bsf_resend <= 1'b0;
       marks_due  <= '0;
     end else begin
@@ -146,7 +157,7 @@ module csc_bsif_core
 
   always_comb begin
     cmd_wptr_next = cmd_wptr;
-    if (!core_rst_n && store_ack) begin
+    if (core_reset_q && store_ack) begin
       cmd_wptr_next = '0;
     end else if (cmd_write) begin
       cmd_wptr_next = cmd_wptr + 1'b1;
@@ -220,7 +231,7 @@ module csc_bsif_core
   logic                 send;
 
   assign fill_wptr_view = from_gray(fill_wptr_sync);
-  assign fill_flush     = flush || store_reset_seen;
+  assign fill_flush     = flush_q || store_reset_seen;
   assign send           = !fill_flush && (fill_rptr != fill_wptr_view) && (bsf_count != '0);
 
   always_comb begin

@@ -40,6 +40,8 @@ module csc_bsif_store
   localparam int EVICT_CNT_W = $clog2(ASYNC_FIFO_DEPTH + 1) + 1;
   localparam int FILL_CNT_W  = PTR_W + 1;
   localparam int FILL_IN_W   = 29 + LINE_W;
+  localparam int OLD_GENS    = 4;
+  localparam int OUT_W       = ENTRY_W + 1;
 
   function automatic logic [PTR_W-1:0] to_gray(input logic [PTR_W-1:0] value);
     return value ^ (value >> 1);
@@ -56,8 +58,12 @@ module csc_bsif_store
   // --------------------------------------------------------------------------
   // Resets seen on bs_clk
   // --------------------------------------------------------------------------
+  // The reset is asserted asynchronously. Registers that keep their value
+  // across it see it only through bs_reset_q, which decides once an edge
+  // whether the reset came before that edge.
   logic             bs_reset;
   logic             bs_reset_q;
+  logic             bs_reset_qq;
   logic             core_seen;
   logic             core_seen_q;
   logic             request_seen;
@@ -94,6 +100,7 @@ module csc_bsif_store
 
   always_ff @(posedge bs_clk) begin
     bs_reset_q  <= bs_reset;
+    bs_reset_qq <= bs_reset_q;
     core_seen_q <= core_seen;
   end
 
@@ -103,13 +110,92 @@ module csc_bsif_store
   // Cleared while both resets are seen together. It advances when a core
   // reset is first seen outside a backing-store reset, and when the
   // backing-store reset ends while no core reset is seen.
-  logic [GEN_W-1:0] generation;
+  //
+  // The store may hold a READ across any number of core resets, so the
+  // generations of READs still unanswered at a core reset are kept with
+  // their counts, and the generation skips them. With every record in use,
+  // the core reset waits in retire_wait, sending no command, until a record
+  // frees or the READs of the current generation are answered.
+  logic [GEN_W-1:0]                generation;
+  logic [OUT_W-1:0]                current_out;
+  logic [OUT_W-1:0]                current_next;
+  logic [OLD_GENS-1:0]             old_valid;
+  logic [OLD_GENS-1:0][GEN_W-1:0]  old_gen;
+  logic [OLD_GENS-1:0][OUT_W-1:0]  old_out;
+  logic [OLD_GENS-1:0]             old_match;
+  logic [OLD_GENS-1:0]             old_fill;
+  logic [$clog2(OLD_GENS)-1:0]     old_free;
+  logic                            old_room;
+  logic                            collide;
+  logic                            retire_event;
+  logic                            retire_wait;
+  logic                            retire;
+  logic                            read_out;
+  logic                            fill_valid_in;
+  logic [GEN_W-1:0]                fill_generation;
+  logic                            fill_current;
+
+  for (genvar k = 0; k < OLD_GENS; k++) begin : g_old_match
+    assign old_match[k] = old_valid[k] && (old_gen[k] == generation);
+    assign old_fill[k]  = fill_valid_in && old_valid[k] && (old_gen[k] == fill_generation);
+  end
+
+  always_comb begin
+    old_free = '0;
+    for (int k = OLD_GENS - 1; k >= 0; k--) begin
+      if (!old_valid[k]) begin
+        old_free = $clog2(OLD_GENS)'(k);
+      end
+    end
+  end
+
+  assign old_room     = old_valid != '1;
+  assign collide      = old_match != '0;
+  assign fill_current = fill_valid_in && (fill_generation == generation) && !collide;
+  assign current_next = current_out + OUT_W'(read_out) - OUT_W'(fill_current && (current_out != '0));
+  assign retire_event = core_seen && !core_seen_q && !bs_reset_q;
+  assign retire       = (retire_event || retire_wait) && (old_room || (current_next == '0));
 
   always_ff @(posedge bs_clk) begin
-    if (bs_reset && core_seen) begin
+    if (bs_reset_q && core_seen) begin
       generation <= '0;
-    end else if ((core_seen && !core_seen_q) || (bs_reset_q && !bs_reset && !core_seen)) begin
+    end else if (retire || (collide && !retire_wait) || (bs_reset_qq && !bs_reset_q && !core_seen)) begin
       generation <= generation + 1'b1;
+    end
+  end
+
+  always_ff @(posedge bs_clk) begin
+    if (bs_reset_q) begin
+      current_out <= '0;
+      retire_wait <= 1'b0;
+    end else begin
+      current_out <= retire ? '0 : current_next;
+      retire_wait <= (retire_event || retire_wait) && !retire;
+    end
+  end
+
+  for (genvar k = 0; k < OLD_GENS; k++) begin : g_old
+    logic take_record;
+
+    assign take_record = retire && (current_next != '0) && (old_free == $clog2(OLD_GENS)'(k));
+
+    always_ff @(posedge bs_clk) begin
+      if (bs_reset_q) begin
+        old_valid[k] <= 1'b0;
+      end else if (take_record) begin
+        old_valid[k] <= 1'b1;
+      end else if (old_fill[k] && (old_out[k] == OUT_W'(1))) begin
+        old_valid[k] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge bs_clk) begin
+      if (take_record) begin
+        old_gen[k] <= generation;
+        old_out[k] <= current_next;
+      end else if (old_fill[k]) begin
+        old_out[k] <= old_out[k] - 1'b1;
+      end
     end
   end
 
@@ -120,9 +206,11 @@ module csc_bsif_store
   // either as a command on the port or, for a resend mark or a void READ,
   // skipped without using a store credit. cmd_rptr counts the entries whose
   // slot cycle completed outside a backing-store reset and is the pointer the
-  // core side sees; it moves by at most one a cycle. cmd_read runs one entry
-  // ahead while the slot is busy and falls back to cmd_rptr on a
-  // backing-store reset, so the command in the slot is taken again.
+  // core side sees; it moves by at most one a cycle, one edge after the slot
+  // cycle, once bs_reset_q has decided whether the reset came before its end.
+  // cmd_read runs one entry ahead while the slot is busy and falls back to
+  // cmd_rptr on a backing-store reset, so the command in the slot is taken
+  // again.
   logic [PTR_W-1:0]       cmd_wptr_view;
   logic [PTR_W-1:0]       cmd_rptr;
   logic [PTR_W-1:0]       cmd_rptr_next;
@@ -135,6 +223,7 @@ module csc_bsif_store
   logic                   take;
   logic                   send;
   logic                   slot_busy;
+  logic                   slot_was_busy;
   logic                   evict_valid_q;
 
   assign cmd_wptr_view = from_gray(cmd_wptr_sync);
@@ -143,38 +232,42 @@ module csc_bsif_store
 
   // Nothing is taken in the cycles in which the generation advances, so every
   // READ carries the generation that its fill is checked against.
-  assign available = !bs_reset && !bs_reset_q && !core_seen && (cmd_read != cmd_wptr_view);
+  assign available = !bs_reset_q && !bs_reset_qq && !core_seen && !collide && !retire_wait
+                     && (cmd_read != cmd_wptr_view);
   assign take      = available && (skip || (evict_credits != '0));
   assign send      = take && !skip;
+  assign read_out  = send && (command[1:0] == BS_READ);
 
   always_comb begin
     cmd_rptr_next = cmd_rptr;
     if (core_seen) begin
       cmd_rptr_next = cmd_wptr_view;
-    end else if (slot_busy && !bs_reset) begin
+    end else if (slot_was_busy && !bs_reset_q) begin
       cmd_rptr_next = cmd_rptr + 1'b1;
     end
   end
 
   always_ff @(posedge bs_clk) begin
+    slot_was_busy <= slot_busy;
     cmd_rptr      <= cmd_rptr_next;
     cmd_rptr_gray <= to_gray(cmd_rptr_next);
     if (core_seen) begin
       cmd_read <= cmd_wptr_view;
-    end else if (bs_reset) begin
-      cmd_read <= cmd_rptr;
+    end else if (bs_reset_q) begin
+      cmd_read <= cmd_rptr_next;
     end else if (take) begin
       cmd_read <= cmd_read + 1'b1;
     end
   end
 
+  // The count saturates, so slots above its range stay unused
   always_ff @(posedge bs_clk) begin
     if (bs_reset) begin
       evict_credit_q <= 1'b0;
       evict_credits  <= '0;
     end else begin
       evict_credit_q <= bs_evict_credit;
-      evict_credits  <= evict_credits + EVICT_CNT_W'(evict_credit_q) - EVICT_CNT_W'(send);
+      evict_credits  <= evict_credits + EVICT_CNT_W'(evict_credit_q && (evict_credits != '1)) - EVICT_CNT_W'(send);
     end
   end
 
@@ -219,10 +312,12 @@ module csc_bsif_store
   logic                 accept;
   logic                 drop;
 
-  assign arrive  = bs_fill_valid && !bs_reset;
-  assign current = (fill_in[7 +: GEN_W] == generation);
-  assign accept  = fill_in_valid && !core_seen && current;
-  assign drop    = fill_in_valid && !accept;
+  assign arrive          = bs_fill_valid && !bs_reset;
+  assign fill_valid_in   = fill_in_valid;
+  assign fill_generation = fill_in[7 +: GEN_W];
+  assign current         = fill_current && !retire_wait;
+  assign accept          = fill_in_valid && !core_seen && current;
+  assign drop            = fill_in_valid && !accept;
 
   always_ff @(posedge bs_clk) begin
     if (bs_reset) begin
@@ -233,7 +328,7 @@ module csc_bsif_store
   end
 
   always_ff @(posedge bs_clk) begin
-    if (arrive) begin
+    if (bs_fill_valid) begin
       fill_in <= bs_fill_data[FILL_IN_W-1:0];
     end
   end
@@ -337,7 +432,7 @@ module csc_bsif_store
   end
 
   always_ff @(posedge bs_clk) begin
-    if (!bs_reset && request_seen && !dropped_ack) begin
+    if (!bs_reset_q && request_seen && !dropped_ack) begin
       dropped_hold <= dropped;
     end
   end
@@ -357,6 +452,9 @@ module csc_bsif_store
 
   fill_check : assert property (@(posedge bs_clk) disable iff (!checks_on || core_seen !== 1'b0)
     !(accept && (level == PTR_W'(ASYNC_FIFO_DEPTH))));
+
+  record_check : assert property (@(posedge bs_clk) disable iff (!checks_on || bs_reset_q !== 1'b0)
+    !(read_out && (current_out == OUT_W'(CAM_ENTRIES))));
 
   store_credit_check : assert property (@(posedge bs_clk) disable iff (!checks_on || bs_reset !== 1'b0)
     !(arrive && (granted == FILL_CNT_W'(fill_in_valid))));

@@ -177,19 +177,30 @@ module csc_miss_command
   // --------------------------------------------------------------------------
   // READ pick, stage A: one candidate per sub-bank group
   // --------------------------------------------------------------------------
+  // An entry whose first READ needs a write-back slot is a candidate only
+  // while a slot is free. Otherwise it would hold its group while every slot
+  // is reserved, and the resends that hold slots, whose fills free them,
+  // would never be picked.
   logic [GROUPS-1:0][GROUP_SIZE-1:0] candidate;
   logic [GROUPS-1:0]                 group_fire;
   logic [GROUPS-1:0]                 fired_last;
+  logic                              slot_room;
+
+  assign slot_room = reserved < RESERVED_W'(WRITEBACK_SLOTS);
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic [GROUP_SIZE-1:0] pick;
+    logic [GROUP_SIZE-1:0] ready;
+
+    assign ready = read_pending[g * GROUP_SIZE +: GROUP_SIZE]
+                   & (read_sent[g * GROUP_SIZE +: GROUP_SIZE] | {GROUP_SIZE{slot_room}});
 
     csc_miss_rr #(
       .N (GROUP_SIZE)
     ) u_rr (
       .clk           (clk),
       .rst_n         (rst_n),
-      .request       (read_pending[g * GROUP_SIZE +: GROUP_SIZE]),
+      .request       (ready),
       .grant         (pick),
       .advance       (group_fire[g]),
       .advance_grant (candidate[g])
@@ -213,10 +224,8 @@ module csc_miss_command
   logic [GROUPS-1:0] group_needs_slot;
   logic [GROUPS-1:0] group_eligible;
   logic [GROUPS-1:0] group_grant;
-  logic              slot_room;
   logic              read_allowed;
 
-  assign slot_room    = reserved < RESERVED_W'(WRITEBACK_SLOTS);
   assign read_allowed = credit_ok && !mark_waiting && (slot_valid == '0);
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group_check

@@ -66,6 +66,8 @@ module csc_subbank
   localparam int MISSQ_DEPTH = 4;
   localparam int PIPE_SLOTS  = OUT_FIFO_DEPTH - ENGINE_MSG_SLOTS;
   localparam int FILL_W      = $clog2(FILL_SLOTS + 1);
+  localparam int ENTRY_CNT_W = $clog2(CAM_PER_SUBBANK + 1);
+  localparam int PARK_CNT_W  = $clog2(PARK_PER_SUBBANK + 1);
 
   localparam logic [1:0] FROM_QUEUE  = 2'd0;
   localparam logic [1:0] FROM_REPLAY = 2'd1;
@@ -205,10 +207,10 @@ module csc_subbank
   logic [LINE_W-1:0]   slot_line;
 
   // issue credits
-  logic [4:0]          entry_count;
-  logic [4:0]          park_count;
-  logic [2:0]          missq_free;
-  logic [3:0]          out_free;
+  logic [ENTRY_CNT_W-1:0] entry_count;
+  logic [PARK_CNT_W-1:0]  park_count;
+  logic [2:0]             missq_free;
+  logic [3:0]             out_free;
 
   // --------------------------------------------------------------------------
   // Input queue
@@ -437,7 +439,7 @@ module csc_subbank
   assign s1_park  = s1_write ? 2'd2 : (s1_read ? 2'd1 : 2'd0);
 
   assign order_ok    = s1_source != FROM_QUEUE || (!s1_second && !replay_valid);
-  assign normal_ok   = entry_count != '0 && park_count >= {3'b000, s1_park} && missq_free != '0 && out_free >= {2'b00, s1_worst};
+  assign normal_ok   = entry_count != '0 && park_count >= PARK_CNT_W'(s1_park) && missq_free != '0 && out_free >= {2'b00, s1_worst};
   assign fill_ok     = missq_free != '0 && (slot_reserved || reserve_ready);
   assign resource_ok = s1_normal ? normal_ok : (!s1_fill || fill_ok);
   assign late_wait   = s1_normal && slot_state != SLOT_EMPTY && slot_dest == s1_dest;
@@ -1084,13 +1086,13 @@ module csc_subbank
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_count <= 5'(CAM_PER_SUBBANK);
-      park_count  <= 5'(PARK_PER_SUBBANK);
+      entry_count <= ENTRY_CNT_W'(CAM_PER_SUBBANK);
+      park_count  <= PARK_CNT_W'(PARK_PER_SUBBANK);
       missq_free  <= 3'(MISSQ_DEPTH);
       out_free    <= 4'(PIPE_SLOTS);
     end else begin
-      entry_count <= entry_count - 5'(take_entry) + 5'(give_entry) + 5'(entry_credit);
-      park_count  <= park_count - 5'(take_park) + 5'(give_park) + 5'(park_credit);
+      entry_count <= entry_count - ENTRY_CNT_W'(take_entry) + ENTRY_CNT_W'(give_entry) + ENTRY_CNT_W'(entry_credit);
+      park_count  <= park_count - PARK_CNT_W'(take_park) + PARK_CNT_W'(give_park) + PARK_CNT_W'(park_credit);
       missq_free  <= missq_free - 3'(take_missq) + 3'(give_missq) + 3'(miss_pop);
       out_free    <= out_free - 4'(take_out) + 4'(give_out) - 4'(pipe_pushed) + 4'(pipe_sent);
     end

@@ -50,7 +50,7 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "bs_rst_n"]
-reason = "asserted asynchronously and released through csc_reset_sync in its own domain"
+reason = "asserted asynchronously and released through csc_reset_sync in its own domain. The assertion acts at once only on registers that it clears and on the port gates. Registers that keep their value across a reset see it through one register of their own clock (u_bsif.u_store.bs_reset_q, u_bsif.u_core.core_reset_q), which decides once an edge whether the transfer in progress completed"
 
 # ----------------------------------------------------------------------------
 # Crossings between clk and bs_clk

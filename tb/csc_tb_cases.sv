@@ -9,6 +9,7 @@ package csc_tb_cases_pkg;
   import csc_tb_sink_pkg::*;
   import csc_tb_env_pkg::*;
   import csc_tb_traffic_pkg::*;
+  import csc_tb_store_pkg::*;
 
   class csc_tb_cases;
 
@@ -19,6 +20,15 @@ package csc_tb_cases_pkg;
     int progress_limit    = 200;
     int rate_run          = 40;
     int miss_answer_limit = 4000;
+
+    // Misses of the store reset case, in the order sent
+    int backlog_first[19] = '{3688, 6744, 9430, 4419, 8053, 1456, 13338, 16197, 6183, 3436,
+                              9984, 15851, 5099, 13830, 9839, 8687, 11116, 6887, 10561};
+    int backlog_later[8]  = '{13382, 11613, 3480, 122, 13855, 3964, 1141, 14261};
+
+    // Cases of the four-state reset race build, served by its probe
+    bit    race_present = 0;
+    string race_request = "";
 
     function new(csc_tb_env env, csc_tb_traffic traffic);
       this.env = env;
@@ -307,6 +317,75 @@ package csc_tb_cases_pkg;
       end
     endtask
 
+    // Waits for a READ beyond the count given, and ends the run when none comes.
+    task wait_read_after(input longint reads_before, input int limit, input string what);
+      int n;
+      n = 0;
+      while (env.store.reads_received == reads_before) begin
+        @(negedge env.vif.clk);
+        n++;
+        if (n > limit) begin
+          env.abort($sformatf("no READ in %0d cycles after %s", limit, what));
+        end
+      end
+    endtask
+
+    task wait_response(input int tag, input int limit, input string what);
+      int n;
+      n = 0;
+      while (!env.score.response_of.exists(tag)) begin
+        @(negedge env.vif.clk);
+        n++;
+        if (n > limit) begin
+          env.abort($sformatf("no VOQ_RSP in %0d cycles after %s", limit, what));
+        end
+      end
+    endtask
+
+    // One VOQ_READ miss on an idle block gives one READ, the stored state and
+    // one count in BANK_MISSES of its sub-bank, at either value of SUB_BANKS.
+    task case_lone_miss();
+      int          dest;
+      int          subbank;
+      int          tag;
+      longint      reads_before;
+      logic [31:0] value;
+      logic [31:0] hits_before;
+      logic [31:0] misses_before;
+      logic [31:0] hits_after;
+      logic [31:0] misses_after;
+
+      $display("case lone_miss: one VOQ_READ miss, %0d sub-banks per bank", SUB_BANKS);
+      dest = 297;
+      if (env.used_destinations.exists(dest)) begin
+        dest = env.fresh_destination(int'(subbank_of(DEST_W'(dest))), int'(set_of(DEST_W'(dest))));
+      end
+      env.use_destination(dest);
+      subbank = int'(subbank_of(DEST_W'(dest)));
+      env.cfg_read(CFG_STATUS, value);
+      env.wait_rest();
+      env.cfg_read(env.bank_register(subbank, BANK_HITS), hits_before);
+      env.cfg_read(env.bank_register(subbank, BANK_MISSES), misses_before);
+
+      reads_before = env.store.reads_received;
+      tag = env.score.new_tag();
+      env.send(1, op_read(voq_of(dest, 0)), tag);
+      wait_read_after(reads_before, 3000, $sformatf("a VOQ_READ of destination %0d", dest));
+      wait_response(tag, 3000, $sformatf("the READ of destination %0d", dest));
+      env.wait_rest();
+      if (env.store.reads_received - reads_before != 1) begin
+        env.fail($sformatf("%0d READs for one miss of destination %0d",
+                           env.store.reads_received - reads_before, dest));
+      end
+
+      env.cfg_read(env.bank_register(subbank, BANK_HITS), hits_after);
+      env.cfg_read(env.bank_register(subbank, BANK_MISSES), misses_after);
+      if (misses_after - misses_before != 1 || hits_after != hits_before) begin
+        env.fail($sformatf("sub-bank %0d counted %0d misses and %0d hits for one miss", subbank,
+                           misses_after - misses_before, hits_after - hits_before));
+      end
+    endtask
+
     task run_miss();
       store_defaults();
       if (env.selected("r1")) case_r1();
@@ -316,6 +395,7 @@ package csc_tb_cases_pkg;
       if (env.selected("parked_write")) case_parked_write();
       if (env.selected("r4")) case_r4();
       if (env.selected("r5")) case_r5();
+      if (env.selected("lone_miss")) case_lone_miss();
       store_defaults();
       env.read_back();
       env.check_counters();
@@ -611,6 +691,144 @@ package csc_tb_cases_pkg;
       env.wait_quiet();
     endtask
 
+    // A store reset while every write-back slot is held by a READ that the
+    // store has not answered and eleven misses wait for a slot. After the
+    // release each of the 27 misses sends one READ of the new generation, and
+    // the misses still waiting for a slot must not keep the READs that hold
+    // the slots from leaving. With these destinations every sub-bank that
+    // holds a READ to send again also holds a miss waiting for its first.
+    task case_resend_backlog();
+      int     waiting[int];
+      int     generation_before;
+      int     generations[int];
+      int     n;
+      int     reads;
+      longint reads_before;
+
+      $display("case resend_backlog: store reset with 16 READs unanswered and 11 misses waiting");
+      env.store.command_slots = 6;
+      env.store.hold = 1;
+      env.both_reset(env.core_reset_ns(), env.bs_reset_ns(), 0.0);
+      env.wait_ready();
+
+      // one miss a cycle, of which sixteen send their READ
+      foreach (backlog_first[i]) begin
+        env.send(i % LANES, op_read(voq_of(backlog_first[i], 0)));
+        waiting[backlog_first[i]] = 1;
+        env.wait_cycles(1);
+      end
+      env.wait_store_reads(WRITEBACK_SLOTS);
+      env.wait_cycles(100);
+      if (env.store.fills_waiting() != WRITEBACK_SLOTS) begin
+        env.fail($sformatf("%0d READs reached the store with every write-back slot taken",
+                           env.store.fills_waiting()));
+      end
+      foreach (backlog_later[i]) begin
+        env.send(i % LANES, op_read(voq_of(backlog_later[i], 0)));
+        waiting[backlog_later[i]] = 1;
+        env.wait_cycles(1);
+      end
+      env.wait_cycles(30);
+      generation_before = env.store.generation;
+
+      // the store loses its READs and credits, then answers every READ at once
+      env.store.command_log.delete();
+      env.store.log_commands = 1;
+      env.bs_reset(env.bs_reset_ns());
+      env.store.hold = 0;
+      env.store.latency_min = 1;
+      env.store.latency_max = 1;
+      reads_before = env.store.reads_received;
+      n = 0;
+      while (env.store.reads_received - reads_before < waiting.size()) begin
+        @(negedge env.vif.clk);
+        n++;
+        if (n > 3000) begin
+          env.abort($sformatf("%0d READs in 3000 cycles after the store reset, %0d due",
+                              env.store.reads_received - reads_before, waiting.size()));
+        end
+      end
+      env.wait_quiet();
+
+      reads = 0;
+      foreach (env.store.command_log[i]) begin
+        command_t cmd;
+        cmd = env.store.command_log[i];
+        if (cmd.kind != BS_READ) begin
+          continue;
+        end
+        reads++;
+        generations[cmd.generation] = 1;
+        if (!waiting.exists(cmd.dest)) begin
+          env.fail($sformatf("READ of destination %0d after the store reset, which was not waiting",
+                             cmd.dest));
+        end else begin
+          waiting.delete(cmd.dest);
+        end
+      end
+      if (reads != $size(backlog_first) + $size(backlog_later) || waiting.size() != 0) begin
+        env.fail($sformatf("%0d READs after the store reset, %0d misses without one", reads,
+                           waiting.size()));
+      end
+      if (generations.size() != 1 || generations.exists(generation_before)) begin
+        env.fail($sformatf("READs after the store reset carry %0d generations, the old one %0d",
+                           generations.size(), generation_before));
+      end
+      env.store.log_commands = 0;
+      env.store.command_log.delete();
+    endtask
+
+    // A store of 32 command slots and then one of 64: every slot is credited
+    // after the block's first fill credit, and a miss still sends its READ.
+    task case_store_slots();
+      int slots[2] = '{32, 64};
+
+      $display("case store_slots: stores of 32 and 64 command slots");
+      foreach (slots[i]) begin
+        int     dest;
+        int     tag;
+        int     n;
+        longint reads_before;
+        env.store.command_slots = slots[i];
+        env.store.credits_wait = 1;
+        env.bs_reset(env.bs_reset_ns());
+        n = 0;
+        while (env.store.credits_owed > 0) begin
+          @(negedge env.vif.clk);
+          n++;
+          if (n > 1000) begin
+            env.abort($sformatf("the store still owes %0d of %0d credits", env.store.credits_owed,
+                                slots[i]));
+          end
+        end
+        env.wait_cycles(10);
+
+        dest = env.fresh_destination(2 + i, 62);
+        reads_before = env.store.reads_received;
+        tag = env.score.new_tag();
+        env.send(2, op_read(voq_of(dest, 1)), tag);
+        wait_read_after(reads_before, 1000, $sformatf("a miss with %0d command slots", slots[i]));
+        wait_response(tag, 3000, $sformatf("a miss with %0d command slots", slots[i]));
+        env.wait_quiet();
+      end
+
+      env.store.command_slots = 8;
+      env.store.credits_wait = 0;
+      env.bs_reset(env.bs_reset_ns());
+      env.wait_quiet();
+    endtask
+
+    // Hands a case to the probe of the four-state reset race build.
+    task run_race(input string name);
+      if (!race_present) begin
+        env.abort($sformatf("case %s needs the reset race probe of the four-state build", name));
+      end
+      race_request = name;
+      while (race_request != "") begin
+        @(negedge env.vif.clk);
+      end
+    endtask
+
     task run_store();
       store_defaults();
       if (env.selected("writeback_pass")) case_writeback_pass();
@@ -621,6 +839,12 @@ package csc_tb_cases_pkg;
       if (env.selected("cam_reuse")) case_cam_reuse();
       if (env.selected("miss_fairness")) case_miss_fairness();
       if (env.selected("resend_slot")) case_resend_slot();
+      if (env.selected("resend_backlog")) case_resend_backlog();
+      if (env.selected("store_slots")) case_store_slots();
+
+      // named only, since they run in the four-state race build alone
+      if (env.case_list != "" && env.selected("store_race")) run_race("store_race");
+      if (env.case_list != "" && env.selected("core_race")) run_race("core_race");
       store_defaults();
       env.read_back();
       env.check_counters();

@@ -464,6 +464,18 @@ package csc_tb_env_pkg;
     task core_reset(input real length_ns);
       clear_of_edges();
       vif.rst_n = 1'b0;
+      core_reset_asserted(length_ns);
+    endtask
+
+    task bs_reset(input real length_ns);
+      clear_of_edges();
+      vif.bs_rst_n = 1'b0;
+      bs_reset_asserted(length_ns);
+    endtask
+
+    // The rest of a reset, once asserted here or by a test at a chosen point
+    // of a clock edge
+    task core_reset_asserted(input real length_ns);
       core_resets++;
       store.note_reset(1'b1, !vif.bs_rst_n);
       score.core_reset();
@@ -479,9 +491,7 @@ package csc_tb_env_pkg;
       strays_at_release = store.stray_fills;
     endtask
 
-    task bs_reset(input real length_ns);
-      clear_of_edges();
-      vif.bs_rst_n = 1'b0;
+    task bs_reset_asserted(input real length_ns);
       bs_resets++;
       store.note_reset(!vif.rst_n, 1'b1);
       #(length_ns * 1ns);

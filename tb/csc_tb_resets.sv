@@ -153,6 +153,8 @@ package csc_tb_resets_pkg;
       env.wait_quiet();
       env.read_back();
       env.check_counters();
+
+      if (env.selected("generation_wrap")) generation_wrap_case(4011);
     endtask
 
     task old_fills_case(input int old_count, input int new_count);
@@ -228,6 +230,86 @@ package csc_tb_resets_pkg;
       env.cfg_read(CFG_BS_DROPPED, dropped_last);
       if (dropped_last == dropped_first) begin
         env.fail("an old fill was not counted in CFG_BS_DROPPED");
+      end
+    endtask
+
+    // A READ that the store holds across 256 core resets, which bring an
+    // 8-bit generation back to the value that the READ carries. Its fill,
+    // the line before the first reset, must be dropped and counted, and the
+    // VOQ must read as the store holds it. The new READ's generation is not
+    // checked, since the block may skip values that old READs hold.
+    task generation_wrap_case(input int dest);
+      int          s;
+      int          set;
+      int          tag;
+      logic [27:0]       written;
+      logic [LINE_W-1:0] line;
+      logic [31:0] dropped_before;
+      logic [31:0] dropped_after;
+
+      $display("case generation_wrap: a READ held across 256 core resets");
+      s = int'(subbank_of(DEST_W'(dest)));
+      set = int'(set_of(DEST_W'(dest)));
+      env.use_destination(dest);
+      written = make_state(1234, 7, 1'b1);
+      line = env.store.line_of(DEST_W'(dest));
+      if (line[STATE_W-1:0] == written) begin
+        env.abort($sformatf("destination %0d already holds the state that the case writes", dest));
+      end
+
+      // no line cached, then the READ that the store keeps
+      env.core_reset(env.core_reset_ns());
+      env.wait_ready();
+      env.store.hold = 1;
+      env.send_wait(0, op_read({14'(dest), 2'd0}));
+      env.wait_store_reads(1);
+      env.store.freeze_fills();
+      env.store.hold = 0;
+      env.wait_cycles(20);
+      env.core_reset(env.core_reset_ns());
+      env.wait_ready();
+
+      // new contents, written back by two misses of the same sub-bank and set
+      env.send_wait(0, op_write({14'(dest), 2'd0}, 1'b1, 7, 1234));
+      env.wait_quiet();
+      for (int k = 0; k < 2; k++) begin
+        env.send(4 + k, op_grant({14'(env.fresh_destination(s, set)), 2'd0}, 3));
+        env.wait_quiet();
+      end
+      line = env.store.stored_line(DEST_W'(dest));
+      if (line[STATE_W-1:0] !== written) begin
+        env.abort($sformatf("destination %0d was not written back before the resets", dest));
+      end
+
+      for (int r = 1; r < 256; r++) begin
+        env.core_reset(env.core_reset_ns());
+        env.wait_ready();
+      end
+
+      // the old fill first, then the new one
+      env.wait_cycles(20);
+      env.cfg_read(CFG_BS_DROPPED, dropped_before);
+      env.store.accept_any_generation();
+      env.store.hold = 1;
+      env.store.reorder = 0;
+      tag = env.score.new_tag();
+      env.send_wait(1, op_read({14'(dest), 2'd0}), tag);
+      env.wait_store_reads(2);
+      env.store.thaw_fills();
+      env.store.hold = 0;
+      env.wait_quiet();
+      env.store.reorder = 1;
+      if (!env.score.response_of.exists(tag)) begin
+        env.fail($sformatf("no VOQ_RSP of destination %0d after 256 core resets", dest));
+      end else if (env.score.response_of[tag] !== written) begin
+        env.fail($sformatf("destination %0d reads %s after 256 core resets, the store holds %s",
+                           dest, state_text(env.score.response_of[tag]), state_text(written)));
+      end
+      env.wait_cycles(30);
+      env.cfg_read(CFG_BS_DROPPED, dropped_after);
+      if (dropped_after - dropped_before != 1) begin
+        env.fail($sformatf("CFG_BS_DROPPED rose by %0d for one fill 256 core resets old",
+                           dropped_after - dropped_before));
       end
     endtask
 

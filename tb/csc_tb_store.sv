@@ -41,6 +41,8 @@ package csc_tb_store_pkg;
     int credit_delay    = 2;
     bit zero_contents   = 0;
     bit trace_commands  = 0;
+    bit credits_wait    = 0;   // command credits wait for the block's first fill credit
+    bit log_commands    = 0;
 
     // -------------------------------------------------------------------------
     // Link state
@@ -67,6 +69,9 @@ package csc_tb_store_pkg;
     int                release_pulses = 0;
     int                errors = 0;
     string             first_error = "";
+    command_t          command_log[$];
+    bit                block_ready = 0;
+    bit                take_unknown = 0;
 
     // next values of the store's outputs, driven by the top
     logic              next_evict_credit = 1'b0;
@@ -243,6 +248,11 @@ package csc_tb_store_pkg;
       generation_rule = GEN_SAME;
     endfunction
 
+    // The next READ may carry any generation, and sets the link's.
+    function void accept_any_generation();
+      generation_rule = GEN_FREE;
+    endfunction
+
     // -------------------------------------------------------------------------
     // Work
     // -------------------------------------------------------------------------
@@ -327,6 +337,9 @@ package csc_tb_store_pkg;
         return;
       end
       commands.push_back(cmd);
+      if (log_commands) begin
+        command_log.push_back(cmd);
+      end
       if (data[159:143] != '0) begin
         error("command bits [159:143] not zero");
       end
@@ -376,6 +389,7 @@ package csc_tb_store_pkg;
         fill_credits = 0;
         release_edges = 0;
         release_pulses = 0;
+        block_ready = 0;
       end
       was_in_reset = 0;
 
@@ -394,13 +408,16 @@ package csc_tb_store_pkg;
         end
       end
 
-      // block to store
-      if ($isunknown(vif.bs_evict_valid) || $isunknown(vif.bs_fill_credit)) begin
+      // block to store, where an unknown valid counts as a command at the one
+      // edge on which a test has placed a reset assertion
+      if (($isunknown(vif.bs_evict_valid) && !take_unknown) || $isunknown(vif.bs_fill_credit)) begin
         error("bs_evict_valid or bs_fill_credit unknown");
       end
-      if (vif.bs_evict_valid === 1'b1) begin
+      if (vif.bs_evict_valid === 1'b1 || (take_unknown && $isunknown(vif.bs_evict_valid))) begin
         receive(vif.bs_evict_data);
       end
+      take_unknown = 0;
+      block_ready |= (vif.bs_fill_credit === 1'b1);
       if (vif.bs_fill_credit === 1'b1) begin
         fill_credits++;
         if (fill_credits > BS_FILL_CREDITS) begin
@@ -414,7 +431,7 @@ package csc_tb_store_pkg;
       end
       if (credit_countdown > 0) begin
         credit_countdown--;
-      end else if (credits_owed > 0) begin
+      end else if (credits_owed > 0 && (block_ready || !credits_wait)) begin
         next_evict_credit = 1'b1;
         credits_owed--;
         credits_held++;

@@ -381,8 +381,8 @@ diff -ruN a/rtl/csc_reclaim_pkg.sv b/rtl/csc_reclaim_pkg.sv
 +
 +endpackage
 diff -ruN a/rtl/csc_subbank.sv b/rtl/csc_subbank.sv
---- a/rtl/csc_subbank.sv	2026-12-25 01:05:52.413825877 +0000
-+++ b/rtl/csc_subbank.sv	2026-12-25 02:32:33.900502435 +0000
+--- a/rtl/csc_subbank.sv
++++ b/rtl/csc_subbank.sv
 @@ -4,6 +4,7 @@
  
  module csc_subbank
@@ -411,7 +411,7 @@ diff -ruN a/rtl/csc_subbank.sv b/rtl/csc_subbank.sv
  );
  
    // --------------------------------------------------------------------------
-@@ -70,6 +82,7 @@
+@@ -72,6 +84,7 @@
    localparam logic [1:0] FROM_QUEUE  = 2'd0;
    localparam logic [1:0] FROM_REPLAY = 2'd1;
    localparam logic [1:0] FROM_SLOT   = 2'd2;
@@ -419,7 +419,7 @@ diff -ruN a/rtl/csc_subbank.sv b/rtl/csc_subbank.sv
  
    localparam logic [1:0] SLOT_EMPTY   = 2'd0;
    localparam logic [1:0] SLOT_FILL    = 2'd1;
-@@ -104,6 +117,7 @@
+@@ -106,6 +119,7 @@
    logic [PORT_W-1:0]   s1_op;
    logic                s1_fill;
    logic                s1_late;
@@ -427,7 +427,7 @@ diff -ruN a/rtl/csc_subbank.sv b/rtl/csc_subbank.sv
  
    // S2, tag compared and way selected
    logic                s2_valid;
-@@ -160,6 +174,7 @@
+@@ -162,6 +176,7 @@
    logic                s3_tag_single;
    logic [1:0]          s3_data_single;
    logic [1:0]          s3_data_double;
@@ -435,7 +435,7 @@ diff -ruN a/rtl/csc_subbank.sv b/rtl/csc_subbank.sv
  
    // S4 merge result
    logic                s4_valid;
-@@ -184,6 +199,9 @@
+@@ -186,6 +201,9 @@
    logic                s4_tag_single;
    logic [1:0]          s4_data_single;
    logic [1:0]          s4_data_double;
@@ -445,7 +445,7 @@ diff -ruN a/rtl/csc_subbank.sv b/rtl/csc_subbank.sv
  
    // S5 and S6, written but not yet readable
    logic                s5_tag_valid;
-@@ -246,6 +264,11 @@
+@@ -248,6 +266,11 @@
    logic [1:0]        pick_source;
    logic [PORT_W-1:0] pick_op;
    logic [PORT_W-1:0] slot_op;
@@ -457,7 +457,7 @@ diff -ruN a/rtl/csc_subbank.sv b/rtl/csc_subbank.sv
  
    assign s1_head     = s1_valid && s1_source == FROM_QUEUE && !s1_second;
    assign pick_replay = replay_valid && !(s1_valid && s1_source == FROM_REPLAY);
-@@ -253,9 +276,15 @@
+@@ -255,9 +278,15 @@
    assign pick_slot   = !pick_replay && slot_ready && !(s1_valid && s1_source == FROM_SLOT);
    assign pick_second = s1_head;
    assign pick_port   = queue_count == {2'b00, pick_second};
@@ -474,7 +474,7 @@ diff -ruN a/rtl/csc_subbank.sv b/rtl/csc_subbank.sv
    always_comb begin
      if (pick_replay) begin
        pick_op     = replay_op;
-@@ -263,6 +292,9 @@
+@@ -265,6 +294,9 @@
      end else if (pick_slot) begin
        pick_op     = slot_op;
        pick_source = FROM_SLOT;
@@ -484,7 +484,7 @@ diff -ruN a/rtl/csc_subbank.sv b/rtl/csc_subbank.sv
      end else if (pick_port) begin
        pick_op     = op_data;
        pick_source = FROM_QUEUE;
-@@ -347,7 +379,8 @@
+@@ -349,7 +381,8 @@
    assign s1_type    = s1_op[TYPE_LSB +: 3];
    assign s1_dest    = s1_op[DEST_LSB +: DEST_W];
    assign s1_set     = s1_dest[SET_W-1:0];
@@ -494,7 +494,7 @@ diff -ruN a/rtl/csc_subbank.sv b/rtl/csc_subbank.sv
    assign s1_request = s1_normal && s1_type == OP_REQUEST;
    assign s1_read    = s1_normal && s1_type == OP_VOQ_READ;
    assign s1_write   = s1_normal && s1_type == OP_VOQ_WRITE;
-@@ -403,6 +436,22 @@
+@@ -405,6 +438,22 @@
      .new_tag     (s1_new_tag)
    );
  
@@ -517,7 +517,7 @@ diff -ruN a/rtl/csc_subbank.sv b/rtl/csc_subbank.sv
    // Tag syndrome beside the compare, acted on a cycle later. The unused top
    // bits of the macro word are written as zero and join the parity, so a flip
    // there is scrubbed like a parity bit error.
-@@ -430,16 +479,27 @@
+@@ -432,16 +481,27 @@
    logic       fill_ok;
    logic       resource_ok;
    logic       late_wait;
@@ -540,14 +540,14 @@ diff -ruN a/rtl/csc_subbank.sv b/rtl/csc_subbank.sv
 +  assign sweep_ok         = sweep_enable && out_free >= 4'd2 && !sweep_line_ahead && !sweep_set_wait;
 +
    assign order_ok    = s1_source != FROM_QUEUE || (!s1_second && !replay_valid);
-   assign normal_ok   = entry_count != '0 && park_count >= {3'b000, s1_park} && missq_free != '0 && out_free >= {2'b00, s1_worst};
+   assign normal_ok   = entry_count != '0 && park_count >= PARK_CNT_W'(s1_park) && missq_free != '0 && out_free >= {2'b00, s1_worst};
    assign fill_ok     = missq_free != '0 && (slot_reserved || reserve_ready);
 -  assign resource_ok = s1_normal ? normal_ok : (!s1_fill || fill_ok);
 +  assign resource_ok = s1_normal ? normal_ok : (s1_sweep ? sweep_ok : (!s1_fill || fill_ok));
    assign late_wait   = s1_normal && slot_state != SLOT_EMPTY && slot_dest == s1_dest;
    assign tag_cancel  = s2_valid && s2_tag_error;
    assign confirm     = s1_valid && order_ok && resource_ok && !late_wait && !tag_cancel;
-@@ -467,7 +527,7 @@
+@@ -469,7 +529,7 @@
  
    always_ff @(posedge s2_clk) begin
      s2_source       <= s1_source;
@@ -556,7 +556,7 @@ diff -ruN a/rtl/csc_subbank.sv b/rtl/csc_subbank.sv
      s2_fill         <= s1_fill;
      s2_late         <= s1_late;
      s2_normal       <= s1_normal;
-@@ -475,18 +535,18 @@
+@@ -477,18 +537,18 @@
      s2_read         <= s1_read;
      s2_write        <= s1_write;
      s2_grant        <= s1_grant;
@@ -581,7 +581,7 @@ diff -ruN a/rtl/csc_subbank.sv b/rtl/csc_subbank.sv
      s2_worst        <= s1_worst;
      s2_park         <= s1_park;
    end
-@@ -617,6 +677,12 @@
+@@ -619,6 +679,12 @@
    // error injected into a fill's write is seen.
    assign s2_data_used  = s2_valid && !s2_tag_error && !line_bypassed && ((!s2_fill && s2_hit) || s2_evict);
  
@@ -594,7 +594,7 @@ diff -ruN a/rtl/csc_subbank.sv b/rtl/csc_subbank.sv
    // S3 registers
    logic s3_clk;
  
-@@ -664,18 +730,20 @@
+@@ -666,18 +732,20 @@
      s3_worst          <= s2_worst;
      s3_park           <= s2_park;
      s3_tag_single     <= tag_single;
@@ -619,7 +619,7 @@ diff -ruN a/rtl/csc_subbank.sv b/rtl/csc_subbank.sv
  
    csc_icg u_icg_replay (
      .clk       (clk),
-@@ -718,7 +786,33 @@
+@@ -720,7 +788,33 @@
      end
    end
  
@@ -654,7 +654,7 @@ diff -ruN a/rtl/csc_subbank.sv b/rtl/csc_subbank.sv
  
    csc_subbank_merge u_merge (
      .base           (base_state),
-@@ -785,6 +879,9 @@
+@@ -787,6 +881,9 @@
      s4_tag_single  <= s3_tag_single;
      s4_data_single <= s3_data_single;
      s4_data_double <= s3_data_double;
@@ -664,7 +664,7 @@ diff -ruN a/rtl/csc_subbank.sv b/rtl/csc_subbank.sv
    end
  
    // victim line for EVICT, after the bypass
-@@ -844,8 +941,22 @@
+@@ -846,8 +943,22 @@
    assign return_message   = {MSG_CREDIT_RETURN, s4_voq, 13'd0, s4_old[BALANCE_W-1:0]};
    assign response_message = {MSG_VOQ_RSP, s4_voq, 1'b0, s4_new};
  
@@ -689,7 +689,7 @@ diff -ruN a/rtl/csc_subbank.sv b/rtl/csc_subbank.sv
    assign pipe_pushed = 2'(pipe_valid[0]) + 2'(pipe_valid[1]);
  
    csc_subbank_outq u_outq (
-@@ -854,7 +965,7 @@
+@@ -856,7 +967,7 @@
      .scan_en        (scan_en),
      .pipe_valid     (pipe_valid),
      .pipe_first     (pipe_first),
@@ -698,7 +698,7 @@ diff -ruN a/rtl/csc_subbank.sv b/rtl/csc_subbank.sv
      .engine_valid   (engine_valid && engine_kind == MRSP_MSG),
      .engine_message (engine_line[PORT_W-1:0]),
      .msg_valid      (msg_valid),
-@@ -890,14 +1001,18 @@
+@@ -892,14 +1003,18 @@
    logic                  inject_data;
  
    assign inject_bits    = {inject[2], 1'b1};
@@ -719,7 +719,7 @@ diff -ruN a/rtl/csc_subbank.sv b/rtl/csc_subbank.sv
    end
  
    assign inject_data = inject[0] && inject[1] && write_half != 2'b00;
-@@ -1049,6 +1164,9 @@
+@@ -1051,6 +1166,9 @@
    assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(engine_valid && engine_kind == MRSP_FILL && slot_state != SLOT_EMPTY));
    assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) !(engine_valid && engine_kind == MRSP_LATE && (slot_state != SLOT_INSTALL || engine_dest != slot_dest)));
  
@@ -729,7 +729,7 @@ diff -ruN a/rtl/csc_subbank.sv b/rtl/csc_subbank.sv
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        fill_owed          <= FILL_W'(FILL_SLOTS);
-@@ -1137,4 +1255,40 @@
+@@ -1139,4 +1257,40 @@
      end
    end
  
