@@ -1,6 +1,6 @@
 diff -ruN a/flow/scripts/clock_repair.tcl b/flow/scripts/clock_repair.tcl
---- a/flow/scripts/clock_repair.tcl	2026-12-25 01:05:52.408991052 +0000
-+++ b/flow/scripts/clock_repair.tcl	2026-12-25 03:54:11.079493759 +0000
+--- a/flow/scripts/clock_repair.tcl
++++ b/flow/scripts/clock_repair.tcl
 @@ -111,22 +111,26 @@
  # ----------------------------------------------------------------------------
  # Port buffers
@@ -40,7 +40,7 @@ diff -ruN a/flow/scripts/clock_repair.tcl b/flow/scripts/clock_repair.tcl
  }
  
  set clock_ports {}
-@@ -140,21 +144,34 @@
+@@ -162,21 +166,34 @@
  set near [expr {round(10.0 * [dbu])}]
  set core [$block getCoreArea]
  set port_buffers 0
@@ -79,7 +79,7 @@ diff -ruN a/flow/scripts/clock_repair.tcl b/flow/scripts/clock_repair.tcl
        continue
      }
      set buffer [odb::dbInst_create $block $buffer_master port_buffer_$port_buffers]
-@@ -165,36 +182,32 @@
+@@ -187,37 +204,33 @@
      }
      [$buffer findITerm A] connect $inner
      [$buffer findITerm Y] connect $net
@@ -103,6 +103,7 @@ diff -ruN a/flow/scripts/clock_repair.tcl b/flow/scripts/clock_repair.tcl
 -      # (mreq_entry_credit[1]), which left the port on an AND gate.
 -      foreach iterm [$net getITerms] {
 -        if {[$iterm isInputSignal] && [is_buffer_cell [[[$iterm getInst] getMaster] getName]]} {
+-          gate_buffer_size [$iterm getInst]
 -          set_dont_touch [sta::db_inst_to_sta [$iterm getInst]]
 -        }
 +    if {[llength $loads] == 1} {
@@ -110,6 +111,7 @@ diff -ruN a/flow/scripts/clock_repair.tcl b/flow/scripts/clock_repair.tcl
 +      set inst [$load getInst]
 +      lassign [$load getAvgXY] found load_x load_y
 +      if {[is_port_buffer [[$inst getMaster] getName]] && abs($load_x - $pin_x) + abs($load_y - $pin_y) <= $near} {
++        gate_buffer_size $inst
 +        set_dont_touch [sta::db_inst_to_sta $inst]
 +        incr kept
 +        continue

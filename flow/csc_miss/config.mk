@@ -27,4 +27,10 @@ export FOOTPRINT_TCL       = $(DESIGN_HOME)/scripts/pins_miss.tcl
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY_LB_ADDON = 0.20
 
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# Each mreq_valid port drives the enable of its bank's input clock gate.
+export PORT_GATE_BUFFER = BUFx3_ASAP7_75t_SL
+
 include $(dir $(DESIGN_CONFIG))../partition.mk

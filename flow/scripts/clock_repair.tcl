@@ -136,6 +136,28 @@ foreach clock [all_clocks] {
   }
 }
 
+# A clock gate's enable is captured on the gate's own clock, which leaves
+# the tree about 140 ps ahead of the registers. Where PORT_GATE_BUFFER is
+# set, a hold-buffer cell (HB*) at a port that drives a gate's enable takes
+# that master before it is held: at the miss partition an HB1xp67 there
+# needed a repair buffer behind it and missed setup by 9 to 16 ps.
+proc gate_buffer_size {inst} {
+  if {![info exists ::env(PORT_GATE_BUFFER)] || ![string match HB* [[$inst getMaster] getName]]} {
+    return
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "ENA"} {
+      puts "Port buffer [$inst getName] on a clock gate's enable: [[$inst getMaster] getName] to $::env(PORT_GATE_BUFFER)"
+      replace_cell [sta::db_inst_to_sta $inst] $::env(PORT_GATE_BUFFER)
+      return
+    }
+  }
+}
+
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set near [expr {round(10.0 * [dbu])}]
 set core [$block getCoreArea]
@@ -182,6 +204,7 @@ foreach bterm [$block getBTerms] {
       # (mreq_entry_credit[1]), which left the port on an AND gate.
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [is_buffer_cell [[[$iterm getInst] getMaster] getName]]} {
+          gate_buffer_size [$iterm getInst]
           set_dont_touch [sta::db_inst_to_sta [$iterm getInst]]
         }
       }
