@@ -818,6 +818,75 @@ package csc_tb_cases_pkg;
       env.wait_quiet();
     endtask
 
+    // Eight dirty victims wait in write-back slots 0 to 7 at once, and each
+    // line comes back from the store as it was written. The store holds its
+    // command credits, so the first eight READs take its slots and the next
+    // eight fill the crossing, which leaves the engine no credit for a WRITE.
+    task case_writeback_slots();
+      int          dirty[$];
+      int          tags[$];
+      int          held;
+      longint      writes_before;
+      logic [31:0] sent_before;
+      logic [31:0] sent_after;
+
+      $display("case writeback_slots: eight victims held in the write-back slots");
+
+      // both ways of eight sets dirty, each with its own class 1 balance
+      for (int i = 0; i < 8; i++) begin
+        for (int w = 0; w < 2; w++) begin
+          int dest;
+          dest = env.fresh_destination(2, 20 + i);
+          dirty.push_back(dest);
+          env.send((2 * i + w) % LANES,
+                   op_write(voq_of(dest, 1), 1'b1, 3, 1000 + 37 * (2 * i + w)));
+        end
+      end
+      env.wait_quiet();
+
+      // one miss per set, then eight more in another sub-bank
+      read_register(CFG_MISS_BASE + 12'(MISS_WRITES_SENT), sent_before);
+      writes_before = env.store.writes_received;
+      env.store.hold = 1;
+      env.store.credits_hold = 1;
+      for (int i = 0; i < 8; i++) begin
+        int tag;
+        tag = env.score.new_tag();
+        tags.push_back(tag);
+        env.send(i % LANES, op_read(voq_of(env.fresh_destination(2, 20 + i), 0)), tag);
+      end
+      env.wait_store_reads(8);
+      for (int i = 0; i < 8; i++) begin
+        env.send(i % LANES, op_read(voq_of(env.fresh_destination(6, 20 + i), 0)));
+      end
+      env.wait_cycles(100);
+
+      // each fill evicts a dirty line, whose WRITE finds no credit
+      env.store.hold = 0;
+      foreach (tags[i]) begin
+        wait_response(tags[i], 2000, "the release of the held fills");
+      end
+      env.wait_cycles(100);
+      read_register(CFG_MISS_BASE + 12'(MISS_WRITES_SENT), sent_after);
+      held = tags.size() - int'(sent_after - sent_before);
+      if (held < 7) begin
+        env.fail($sformatf("only %0d victims waited, %0d WRITEs left with the credits held",
+                           held, sent_after - sent_before));
+      end
+
+      // the WRITEs leave, and every dirty line is read back
+      env.store.credits_hold = 0;
+      env.wait_quiet();
+      if (env.store.writes_received - writes_before < tags.size()) begin
+        env.fail($sformatf("%0d WRITEs reached the store for %0d dirty victims",
+                           env.store.writes_received - writes_before, tags.size()));
+      end
+      foreach (dirty[i]) begin
+        env.send(i % LANES, op_read(voq_of(dirty[i], 1)));
+      end
+      env.wait_quiet();
+    endtask
+
     // Hands a case to the probe of the four-state reset race build.
     task run_race(input string name);
       if (!race_present) begin
@@ -841,6 +910,7 @@ package csc_tb_cases_pkg;
       if (env.selected("resend_slot")) case_resend_slot();
       if (env.selected("resend_backlog")) case_resend_backlog();
       if (env.selected("store_slots")) case_store_slots();
+      if (env.selected("writeback_slots")) case_writeback_slots();
 
       // named only, since they run in the four-state race build alone
       if (env.case_list != "" && env.selected("store_race")) run_race("store_race");

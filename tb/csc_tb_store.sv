@@ -42,6 +42,7 @@ package csc_tb_store_pkg;
     bit zero_contents   = 0;
     bit trace_commands  = 0;
     bit credits_wait    = 0;   // command credits wait for the block's first fill credit
+    bit credits_hold    = 0;   // command credits stay back while set
     bit log_commands    = 0;
 
     // -------------------------------------------------------------------------
@@ -431,7 +432,7 @@ package csc_tb_store_pkg;
       end
       if (credit_countdown > 0) begin
         credit_countdown--;
-      end else if (credits_owed > 0 && (block_ready || !credits_wait)) begin
+      end else if (credits_owed > 0 && (block_ready || !credits_wait) && !credits_hold) begin
         next_evict_credit = 1'b1;
         credits_owed--;
         credits_held++;
