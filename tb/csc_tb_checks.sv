@@ -150,3 +150,40 @@ bind csc_subbank csc_tb_fill_check u_fill_check (
   .hit       (s2_hit),
   .tag_error (s2_tag_error)
 );
+
+// ----------------------------------------------------------------------------
+// Round-robin grants
+// ----------------------------------------------------------------------------
+// An arbiter grants at most one place, and only a place that requests. Two
+// places granted at once would join their indices into a third.
+module csc_tb_rr_check #(
+  parameter int N = 4
+) (
+  input logic         clk,
+  input logic         rst_n,
+  input logic [N-1:0] request,
+  input logic [N-1:0] grant
+);
+
+  bit armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (armed && rst_n === 1'b1 && (!$onehot0(grant) || (grant & ~request) != '0)) begin
+      $error("arbiter grants %b for requests %b", grant, request);
+    end
+  end
+
+endmodule
+
+bind csc_miss_rr csc_tb_rr_check #(.N (N)) u_rr_check (
+  .clk     (clk),
+  .rst_n   (rst_n),
+  .request (request),
+  .grant   (grant)
+);
