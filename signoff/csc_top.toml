@@ -71,8 +71,10 @@ reason = "each domain's synchronized reset reaches the other domain only through
 scheme = "qualified"
 from   = ["u_bsif.u_core.cmd_entries", "u_bsif.u_core.cmd_void"]
 to     = ["u_bsif.u_store.bs_evict_data", "u_bsif.u_store.cmd_read", "u_bsif.u_store.evict_credits",
-          "u_bsif.u_store.evict_valid_q", "u_bsif.u_store.slot_busy"]
-reason = "command FIFO words, read on bs_clk only below the synchronized write pointer"
+          "u_bsif.u_store.evict_valid_q", "u_bsif.u_store.slot_busy", "u_bsif.u_store.current_out",
+          "u_bsif.u_store.generation", "u_bsif.u_store.old_gen", "u_bsif.u_store.old_out",
+          "u_bsif.u_store.old_valid", "u_bsif.u_store.retire_wait"]
+reason = "command FIFO words, read on bs_clk only below the synchronized write pointer, into the output slot and the counts of READs sent by generation"
 
 [[crossing]]
 scheme = "qualified"
