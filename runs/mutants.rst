@@ -362,3 +362,41 @@ their runs about 15% against the sign-off's own build of the same runs.
 The sign-off mutant check was not run again, since it cannot see the bound
 checks and no file that it reads has changed. The gate-level runs were not
 run with the checks.
+
+6. Survivors after the RTL mends
+================================
+
+The sign-off draws on the mended RTL (``signoff-9``, ``runs/mends.rst``)
+left two survivors that no earlier draw had taken. The others were those of
+section 5. Each new one got a check of its own.
+
+==================================================  =====  ============================================  ==========
+Mutant                                              Draw   Answer                                        Outcome
+==================================================  =====  ============================================  ==========
+``csc_miss_command.sv:104``, bit 32 of write-back   miss   testbench case ``writeback_slots`` in the     caught
+slot 6's line inverted                                     store run
+``csc_miss_rr.sv:36``, request bit 0 dropped from   top    grant check bound to ``csc_miss_rr``          caught
+the lower-request prefix of group 6's READ                                                               (bound)
+arbiter
+==================================================  =====  ============================================  ==========
+
+Write-back slot 6 takes a victim only while slots 0 to 5 hold victims whose
+WRITEs have not left, which no case reached. The case ``writeback_slots``
+dirties both ways of eight sets of sub-bank 2, holds the store's fills and
+command credits while one miss to each set evicts a dirty line, so that
+eight victims wait in slots 0 to 7 at once, and then reads every dirty line
+back from the store. With the mutant applied by hand, a ``VOQ_RSP`` read
+balance 1280 where 1296 was written, in the four-state simulator and in the
+sign-off bench check (15 of 16 items). The miss partition's draw of both
+revisions was run again with the case (``signoff-10``, ``signoff-10r``).
+
+The arbiter mutant makes the arbiter grant places 0 and 1 together when it
+wraps around, and the READ stage then sends entry 1 and leaves entry 0 for
+a later pick. The ports do not specify the order of READs within a group,
+so no port test applies. The check bound to every ``csc_miss_rr`` stops a
+run when a grant holds more than one place, or a place that does not
+request. With the mutant applied to group 6's arbiter alone,
+``make check-bound-checks`` stopped the store and reset runs (``arbiter
+grants 0000000000000011``), and all twelve runs passed on the RTL. The
+sign-off mutant check cannot see bound checks, so the top's count stays as
+its draw gave it.

@@ -101,3 +101,20 @@ signoff-8,csc_top,sign-off,86050,18740,74552,,0.054,0,0.010,2,0,top-22 at 7832b9
 signoff-8r,csc_bank,sign-off,30244,6948,7729,,0.016,0,0.007,4,0,"reclaim-route-7 at 7832b9f with --record in make signoff, bench with sweep_epoch_long; SIGNOFF PASS csc_bank-reclaim (28 checks; mutants 28 of 30, 19 of 20)"
 signoff-8r,csc_miss,sign-off,49345,13067,9374,,0.002,0,0.005,0,0,"route-9's layout (carried) at 7832b9f with --record in make signoff; SIGNOFF PASS csc_miss-reclaim (27 checks) with the revision's bench and sweep_epoch_long"
 signoff-8r,csc_top,sign-off,86050,18740,,,0.042,0,0.010,,0,"reclaim-top-4 at 7832b9f with --record in make signoff, bench with sweep_epoch_long; SIGNOFF PASS csc_top-reclaim (29 checks; levels on signoff-8r's bank and miss runs; coverage 99.4%/99.0%)"
+route-12,csc_bank,GDS,27349,6535,7283,8.6,0.019,0,0.003,0,0,"development build at 7437314 after the RTL mends; netlist equal to release 1.0's, area and flow slack as route-11; DEF rebuilt byte-identical by the clean-clone CI run of 130e296"
+route-10,csc_miss,GDS,,13067,9573,,-0.0157,-0.0157,0.0032,0,0,"first layout of the mended RTL (c0d1adf); the input clock gate of bank 1's mreq buffer misses setup behind an HB1xp67 port buffer and a repair buffer"
+route-11,csc_miss,GDS,51136,13067,9568,7.5,0.0029,0,0.0059,0,0,"development build at 7437314 with PORT_GATE_BUFFER: two port buffers on clock-gate enables sized to BUFx3 SLVT; DEF rebuilt byte-identical by the CI run of 130e296"
+top-23,csc_top,GDS,,,74740,,0.0407,0,0.0101,2,0,"mended RTL on route-12 and route-10 views"
+top-24,csc_top,GDS,86315,18820,74649,5.6,0.072,0,0.0003,2,0,"development build at 7437314 on route-12 and route-11 views; final report hold +0.3 ps at the fast corner, sign-off's slack check +8.2 ps; DEF rebuilt byte-identical by the CI run of 130e296"
+reclaim-route-8,csc_bank,GDS,30244,6948,7729,,0.0033,0,0.0076,4,0,"development build at 7437314 on route-12's final DEF as floorplan, with the threshold swap of 23 port buffers (-2.76 ps before); DEF rebuilt byte-identical by the CI run of 130e296"
+reclaim-top-5,csc_top,ECO,86315,18820,,,0.0203,0,0.0024,,0,"top-24's routed database with the cfg_wdata[15:3] ECO on reclaim-route-8's views; 8 cells resized in place, none added or moved, no net routed again; -0.0706 before"
+signoff-9,csc_bank,sign-off,27349,6535,7283,,0.019,0,0.008,0,0,"route-12 at 7437314 with --record (development build); SIGNOFF PASS (28 checks; mutants 27 of 30, 19 of 20)"
+signoff-9,csc_miss,sign-off,51136,13067,9568,,0.004,0,0.006,0,0,"route-11 at 7437314 with --record; SIGNOFF PASS (28 checks; mutants 28 of 30, 18 of 20: one new survivor, write-back slot 6)"
+signoff-9,csc_top,sign-off,86315,18820,74649,,0.074,0,0.008,2,0,"top-24 at 7437314 with --record; SIGNOFF FAIL: 28 passed, crossings failed on 2,040 crossings from the command FIFO to the generation records with no entry; power 494.3 mW, DRC 0"
+signoff-9r,csc_bank,sign-off,30244,6948,7729,,0.016,0,0.007,4,0,"reclaim-route-8 at 7437314 with --record; SIGNOFF PASS csc_bank-reclaim (28 checks; mutants 28 of 30, 19 of 20)"
+signoff-9r,csc_miss,sign-off,51136,13067,9568,,0.004,0,0.006,0,0,"route-11's layout (carried) at 7437314 with --record; SIGNOFF PASS csc_miss-reclaim (27 checks)"
+signoff-9r,csc_top,sign-off,,,,,,,,,,"reclaim-top-5 at 7437314; stopped after 26 minutes, since its crossing entry was that of signoff-9's failed top run; not recorded"
+signoff-10,csc_miss,sign-off,51136,13067,9568,,0.004,0,0.006,0,0,"route-11 (copied files) at aebb3a6 in a clone, -j 4, with --record and the case writeback_slots; SIGNOFF PASS (27 checks, lock not applicable without the reference folder; mutants 29 of 30, 18 of 20)"
+signoff-10r,csc_miss,sign-off,51136,13067,9568,,0.004,0,0.006,0,0,"route-11's layout (carried) at aebb3a6 in a clone, -j 4, with --record and writeback_slots; SIGNOFF PASS csc_miss-reclaim (27 checks; mutants 29 of 30, 18 of 20)"
+signoff-11,csc_top,sign-off,,,,,,,,,,"top-24 at 130e296: the first attempt, started a minute before the revision top's run, was stopped by the kernel when the two runs took all 47 GB; not recorded"
+signoff-11r,csc_top,sign-off,86315,18820,,,0.036,0,0.008,,0,"reclaim-top-5 at 130e296 with --record (development build), bench with writeback_slots; SIGNOFF PASS csc_top-reclaim (29 checks; levels on signoff-9r's partition runs; coverage 99.4%/99.0%; mutants 27 of 30, 20 of 20; IR 1.91%)"
