@@ -186,7 +186,10 @@ csc_top-reclaim     signoff-11r   PASS      +36.3 ps   +8.2 ps    496.1 mW   99.
 
 (1) ``crossings`` failed, as above; every other check passed. The base top's
 whole run with the corrected entry (``signoff-11``) was started after the
-revision top's, at 16:33, and had not ended when the work was landed.
+revision top's, at 16:33. It had passed 26 checks, ``crossings`` among them,
+when it was stopped at 17:32 to land the work, with the DRC deck (189 of its
+288 windows done), ``levels`` and ``goals`` still running. Its figures were
+not recorded.
 
 The revision top's run (29 checks) read the partition runs of
 ``signoff-9r`` through its ``levels`` check, and its ``frozen`` check found

@@ -118,3 +118,4 @@ signoff-10,csc_miss,sign-off,51136,13067,9568,,0.004,0,0.006,0,0,"route-11 (copi
 signoff-10r,csc_miss,sign-off,51136,13067,9568,,0.004,0,0.006,0,0,"route-11's layout (carried) at aebb3a6 in a clone, -j 4, with --record and writeback_slots; SIGNOFF PASS csc_miss-reclaim (27 checks; mutants 29 of 30, 18 of 20)"
 signoff-11,csc_top,sign-off,,,,,,,,,,"top-24 at 130e296: the first attempt, started a minute before the revision top's run, was stopped by the kernel when the two runs took all 47 GB; not recorded"
 signoff-11r,csc_top,sign-off,86315,18820,,,0.036,0,0.008,,0,"reclaim-top-5 at 130e296 with --record (development build), bench with writeback_slots; SIGNOFF PASS csc_top-reclaim (29 checks; levels on signoff-9r's partition runs; coverage 99.4%/99.0%; mutants 27 of 30, 20 of 20; IR 1.91%)"
+signoff-11,csc_top,sign-off,,,,,,,,,,"top-24 at 130e296, second attempt, after the revision top's run, bench with writeback_slots: 26 checks passed, crossings among them, none failed; stopped at 17:32 to land the work with drc (189 of 288 windows), levels and goals still running; not recorded"
