@@ -621,8 +621,8 @@ resets as the ``bs_clk`` side sees them, each through its synchronizer, by
 the rules below:
 
 * While both resets are seen at once, the generation is zero.
-* It advances by one when a core reset is first seen while no backing-store
-  reset is seen.
+* It advances, past every recorded value (below), when a core reset is first
+  seen while no backing-store reset is seen.
 * It advances by one when the backing-store reset is released while no core
   reset is seen.
 
