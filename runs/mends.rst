@@ -178,18 +178,62 @@ Level               Run           Verdict   Setup SS   Hold FF    Power      Cov
 ==================  ============  ========  =========  =========  =========  =============  ===========  ============
 csc_bank            signoff-9     PASS      +18.6 ps   +7.6 ps    104.5 mW   98.2%/98.1%    27/30 19/20  27,349
 csc_miss            signoff-10    PASS      +4.0 ps    +5.7 ps    37.4 mW    99.0%/98.5%    29/30 18/20  51,136
-csc_top             signoff-9     FAIL (1)  +74.2 ps   +8.2 ps    494.3 mW   passed         passed       86,315
+csc_top             signoff-11    PASS (1)  +74.2 ps   +8.2 ps    494.3 mW   98.9%/98.6%    27/30 20/20  86,315
 csc_bank-reclaim    signoff-9r    PASS      +16.4 ps   +6.9 ps    104.9 mW   100%/99.6%     28/30 19/20  30,244
 csc_miss-reclaim    signoff-10r   PASS      +4.0 ps    +5.7 ps    37.4 mW    99.0%/98.5%    29/30 18/20  51,136
 csc_top-reclaim     signoff-11r   PASS      +36.3 ps   +8.2 ps    496.1 mW   99.4%/99.0%    27/30 20/20  86,315
 ==================  ============  ========  =========  =========  =========  =============  ===========  ============
 
-(1) ``crossings`` failed, as above; every other check passed. The base top's
-whole run with the corrected entry (``signoff-11``) was started after the
-revision top's, at 16:33. It had passed 26 checks, ``crossings`` among them,
-when it was stopped at 17:32 to land the work, with the DRC deck (189 of its
-288 windows done), ``levels`` and ``goals`` still running. Its figures were
-not recorded.
+(1) With the corrected entry, at commit ``6c182d8``, whose design,
+constraints and bench are those of ``130e296``: 29 checks passed in 83
+minutes, the DRC deck (288 windows, no marker) ending 75 minutes in. An
+earlier attempt, after the revision top's run, was stopped at 17:32 with 26
+checks passed and none failed, to land the work. Its setup, hold and power
+equal ``signoff-9``'s on the same layout. Its IR check read 1.90% on VSS and
+1.81% on VDD, and the bench's runs took 23.1 s of simulation. The project's
+check of the IR sums on its report (``checks-11``, ``make checks
+CHECKS_RUN=check-targets``) passed: VSS 1.90% + 0.81% = 2.71% with the bank,
+2.67% with the miss partition.
+
+The lines below are ``signoff-11``'s own, without their notes.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 50 s
+   PASS  structure    7 of 7 items passed, 60 s
+   PASS  placement    4 of 4 items passed, 62 s
+   PASS  design       14 of 14 items passed, 142 s
+   PASS  crossings    9 of 9 items passed, 156 s
+   PASS  grid         7 of 7 items passed, 177 s
+   PASS  equiv        6 of 6 items passed, 180 s
+   PASS  rtl          6 of 6 items passed, 283 s
+   PASS  bench        16 of 16 items passed, 284 s
+   PASS  macros       11 of 11 items passed, 301 s
+   PASS  coverage     3 of 3 items passed, 326 s
+   PASS  parasitics   3 of 3 items passed, 594 s
+   PASS  electrical   13 of 13 items passed, 616 s
+   PASS  slack        42 of 42 items passed, 624 s
+   PASS  corners      11 of 11 items passed, 637 s
+   PASS  routing      6 of 6 items passed, 1044 s
+   PASS  power        4 of 4 items passed, 1223 s
+   PASS  gatesim      24 of 24 items passed, 1461 s
+   PASS  lvs          7 of 7 items passed, 1757 s
+   PASS  ir           2 of 2 items passed, 1955 s
+   PASS  exceptions   3 of 3 items passed, 2022 s
+   PASS  constrained  19 of 19 items passed, 2022 s
+   PASS  clocks       16 of 16 items passed, 2022 s
+   PASS  sdc          21 of 21 items passed, 2023 s
+   PASS  mutants      2 of 2 items passed, 2430 s
+   PASS  drc          3 of 3 items passed, 4503 s
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS csc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The revision top's run (29 checks) read the partition runs of
 ``signoff-9r`` through its ``levels`` check, and its ``frozen`` check found

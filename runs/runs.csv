@@ -119,3 +119,4 @@ signoff-10r,csc_miss,sign-off,51136,13067,9568,,0.004,0,0.006,0,0,"route-11's la
 signoff-11,csc_top,sign-off,,,,,,,,,,"top-24 at 130e296: the first attempt, started a minute before the revision top's run, was stopped by the kernel when the two runs took all 47 GB; not recorded"
 signoff-11r,csc_top,sign-off,86315,18820,,,0.036,0,0.008,,0,"reclaim-top-5 at 130e296 with --record (development build), bench with writeback_slots; SIGNOFF PASS csc_top-reclaim (29 checks; levels on signoff-9r's partition runs; coverage 99.4%/99.0%; mutants 27 of 30, 20 of 20; IR 1.91%)"
 signoff-11,csc_top,sign-off,,,,,,,,,,"top-24 at 130e296, second attempt, after the revision top's run, bench with writeback_slots: 26 checks passed, crossings among them, none failed; stopped at 17:32 to land the work with drc (189 of 288 windows), levels and goals still running; not recorded"
+signoff-11,csc_top,sign-off,86315,18820,74649,,0.074,0,0.008,2,0,"top-24 at 6c182d8 (design, constraints and bench as at 130e296) with --record, alone at -j 8 (development build), bench with writeback_slots; SIGNOFF PASS (29 checks in 83 min; coverage 98.9%/98.6%; mutants 27 of 30, 20 of 20; IR 1.90% VSS, 1.81% VDD; power 494.3 mW; DRC 0); checks-11 (make checks CHECKS_RUN=check-targets) passed on its report, IR sums 2.71% VSS and 2.62% VDD with the bank"
